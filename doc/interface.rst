@@ -1,0 +1,547 @@
+Interface
+=========
+
+This document gives everything that is seen at the ports and registers of
+``correlator`` and of its partition ``matcher``. The testbench and the
+reference model are written from it. Cycle numbers count ``clk_bx`` cycles,
+and cycle 0 is the cycle in which a cathode half is at the west pins.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_bx``
+     - in
+     - 1
+     -
+     - main clock, 12.475 ns, south edge midpoint
+   * - ``rst_n``
+     - in
+     - 1
+     - clk_bx
+     - synchronous reset of the clk_bx domain, active low
+   * - ``chamber0_data`` .. ``chamber3_data``
+     - in
+     - 36 each
+     - clk_bx
+     - one half of a chamber word per cycle (phase A anodes, phase B cathodes)
+   * - ``chamber0_valid`` .. ``chamber3_valid``
+     - in
+     - 1 each
+     - clk_bx
+     - the half in this cycle is present; low means an empty half
+   * - ``chamber_bx0``
+     - in
+     - 1
+     - clk_bx
+     - high in phase A of BX 0, shared by the four chambers
+   * - ``lct0_data`` .. ``lct3_data``
+     - out
+     - 32 each
+     - clk_bx
+     - LCT0 in phase A, LCT1 in phase B
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 50 ns, asynchronous to clk_bx
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring_clk
+     - synchronous reset of the ring domain, active low
+   * - ``ring_data_in``, ``ring_strobe_in``
+     - in
+     - 8, 1
+     - ring_clk
+     - ring bytes from the previous node
+   * - ``ring_data_out``, ``ring_strobe_out``
+     - out
+     - 8, 1
+     - ring_clk
+     - ring bytes to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - test mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - both
+     - scan chains 0 to 7
+
+There is no backpressure. Every input is sampled at the rising edge of its
+clock, and every output comes from a register.
+
+BX phase
+--------
+
+Each BX is two ``clk_bx`` cycles. Phase A carries the anode half of a chamber
+word and phase B the cathode half. ``chamber_bx0`` is high in phase A of
+BX 0. The top keeps a 12-bit BX counter, which counts BX modulo 4096 and is
+set to 0 by every BX0. The orbit length is not checked.
+
+After ``rst_n`` the phase is unknown. Chamber halves are then discarded and
+no event is sent to the partitions (``event_strobe`` stays low) until the
+first BX0 is seen. That cycle becomes phase A of BX 0 and the ``aligned``
+status bit is set.
+
+A BX0 in a cycle that the current alignment calls phase B is a phase error.
+The phase is realigned to it, the sticky ``phase_error`` status bit is set,
+and every event already in flight is discarded. All four LCT ports are
+driven with zero words from the cycle after the realigning BX0 until the
+first event whose cathode half arrived after that BX0 reaches the pins. The
+first event sent to each partition after the realignment has its window
+clear bit set, so anodes captured under the old phase never pair. A BX0 in
+phase A only sets the BX counter to 0.
+
+Chamber halves
+--------------
+
+Phase A (anode half) of ``chamberN_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - anode 0
+   * - 21:11
+     - anode 1
+   * - 35:22
+     - spare, ignored
+
+Each 11-bit anode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10
+     - valid
+   * - 9:8
+     - quality
+   * - 7
+     - accelerator flag
+   * - 6:0
+     - wire group
+
+Phase B (cathode half): cathode 0 in bits 17:0 and cathode 1 in bits 35:18.
+Each 18-bit cathode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17
+     - valid
+   * - 16:14
+     - quality
+   * - 13
+     - strip section
+   * - 12:5
+     - key half-strip
+   * - 4:1
+     - pattern
+   * - 0
+     - bend
+
+A half with ``chamberN_valid`` low is taken as all zero. A candidate with its
+own valid bit low is empty whatever its other bits hold.
+
+LCT word
+--------
+
+Every ``lctN_data`` word, and each half of ``result_data``, has this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 30:27
+     - pair quality
+   * - 26:20
+     - wire group (from the anode)
+   * - 19
+     - strip section (from the cathode)
+   * - 18:11
+     - key half-strip (from the cathode)
+   * - 10:7
+     - pattern (from the cathode)
+   * - 6
+     - bend (from the cathode)
+   * - 5:2
+     - BX offset, the anode's window position
+   * - 1:0
+     - low two bits of the event's BX number
+
+A word with valid low is all zero.
+
+Timing of one event
+-------------------
+
+For the cathode half of BX n at the west pins in cycle 0, LCT0 of that event
+is on ``lctN_data`` in cycle 11 (phase A) and LCT1 in cycle 12 (phase B), so
+the latency is 12 cycles against the specification's limit of 18. The anode
+half that pairs with it in window position 0 is the one of BX n - d, where d
+is the chamber's anode delay, so it was at the pins in cycle -(2d + 1).
+
+Pairing
+-------
+
+The partition keeps a window of the anode pairs of the last ``WINDOW_DEPTH``
+events (7 in this design). Position 0 holds the anode pair of the current
+event, position p the pair of p events earlier. Anode j of the window, for
+j = 0 to 2 x WINDOW_DEPTH - 1, is anode (j mod 2) of position j / 2. The
+window centre is position C = (WINDOW_DEPTH - 1) / 2, which is 3.
+
+Cathode c and anode j form a pair when all of these hold:
+
+* the cathode and the anode are valid;
+* the anode's range word came from a valid map (``map_valid`` of its event);
+* the cathode's key half-strip lies within the anode's range for the
+  cathode's strip section, low and high bounds included. A range with its
+  low bound above its high bound is empty.
+
+The pair quality is computed from the cathode quality qc (0 to 7), the anode
+quality qa (0 to 3), the accelerator flag and the distance D = |p - C| of the
+anode's position p from the centre:
+
+* closeness bonus b = 2 for D = 0, 1 for D = 1, 0 otherwise;
+* raw quality r = qc + qa + b (0 to 12);
+* pair quality = r for a normal anode, and r / 2 rounded down for an anode
+  with the accelerator flag set.
+
+Best two
+--------
+
+Pairs are ranked by the key {pair quality, C - D, WINDOW_DEPTH - 1 - p,
+1 - (j mod 2)}, largest first: higher quality, then closer to the centre,
+then the newer BX, then the lower anode index. For one cathode every anode
+has its own key, so the ranking never depends on comparator order.
+
+1. For each cathode, its best pair and its second-best pair are found.
+2. LCT0 is the better of the two cathodes' best pairs. When both have the
+   same key, which means both cathodes picked the same anode with the same
+   quality, cathode 0 wins.
+3. LCT1 comes from the other cathode. It is that cathode's best pair if its
+   anode differs from LCT0's anode, and otherwise its second-best pair.
+4. A cathode with no pair gives no LCT. So an event gives two LCTs only when
+   both cathodes pair, and never two LCTs that share a cathode or an anode.
+
+Examples, with both cathodes of quality 5 and all anodes of quality 1 in
+window position 3:
+
+* Cathode 0 is in range of anode 6 only, cathode 1 of anodes 6 and 7.
+  Anode 6 has the better key (lower index), so both best pairs use anode 6
+  with equal keys. LCT0 is cathode 0 with anode 6, and LCT1 is cathode 1
+  with anode 7.
+* Cathode 0 is in range of anodes 6 and 7, cathode 1 of anode 6 only.
+  LCT0 is cathode 0 with anode 6. Cathode 1 has no second pair, so LCT1 is
+  empty.
+
+Anodes are not used up across events. Every event is matched against the
+whole window, so the result of an event depends only on the window and the
+cathodes.
+
+Memory map and banks
+--------------------
+
+Each chamber has one 256 x 32 map. Address bit 7 is the bank and bits 6:0
+the wire group. A word holds the valid half-strip range of both sections:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - section 0 low half-strip
+   * - 15:8
+     - section 0 high half-strip
+   * - 23:16
+     - section 1 low half-strip
+   * - 31:24
+     - section 1 high half-strip
+
+Lookups read the active bank. Ring accesses (map write, map read) always go
+to the standby bank, so a lookup and a ring access never meet on one
+address. A bank swap takes effect at the next BX boundary after the command
+is accepted. Both anodes of one event are looked up in the same bank. Anodes
+already in a window keep the ranges read from the old bank, for up to
+WINDOW_DEPTH - 1 BX after a swap.
+
+Each chamber has a ``map_valid`` bit, cleared by ``rst_n`` and set by a bank
+swap of that chamber. While it is clear the chamber's anodes never pair.
+After ``rst_n`` the active bank is 0 and the map must be loaded again: write
+the whole map into the standby bank (bank 1), then swap. The SRAM contents
+are kept through ``rst_n`` but are not trusted.
+
+Anode delay
+-----------
+
+Each chamber has a delay of 0 to 7 BX. A new delay is loaded at a BX
+boundary, and at that moment every entry of that chamber's delay line is
+marked empty. For the next d BX, d being the new delay, the chamber's events
+carry no anodes, so no anode pair is ever delivered twice or skipped
+silently. The blind interval is therefore the new delay, up to 7 BX.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk``. A frame is exactly eight bytes on
+``ring_data_in`` with ``ring_strobe_in`` high. Frames are separated by at
+least one cycle with strobe low, and a frame starts only in a cycle in which
+strobe is high after a cycle in which it was low. Strobe is sampled during
+``ring_rst_n`` too, so a frame that starts in the first cycle after the reset
+is taken, and one that was already running when the reset ended is ignored.
+A strobe-high run shorter than eight bytes is discarded. Bytes after the
+eighth, while strobe stays high, are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - hop count
+   * - 1
+     - command
+   * - 2, 3
+     - address, high byte first
+   * - 4 to 7
+     - data, most significant byte first
+
+Every byte is forwarded to ``ring_data_out`` and ``ring_strobe_out`` exactly
+two ``ring_clk`` cycles after it arrives. The node forwards the hop count
+less one. A frame whose hop count reaches 0 here is executed here. A frame
+that arrives with hop count 0 is forwarded unchanged and is not executed.
+While ``ring_rst_n`` is asserted the outputs are idle (strobe low, data 0).
+
+Commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Command
+     - Action
+   * - 0x01
+     - register write
+     - write the data to the register at the address
+   * - 0x02
+     - register read
+     - read the register at the address into the result register
+   * - 0x03
+     - map write
+     - write the data into the standby bank of chamber address[8:7], wire group address[6:0]
+   * - 0x04
+     - map read
+     - read that standby bank word into the result register
+   * - 0x05
+     - collect
+     - replace the address bytes of the forwarded frame with {status, 0x00} and its data bytes with the result register
+
+Commands 0x01 to 0x04 are carried into the clk_bx domain one at a time. A
+new one that arrives while one is in flight is refused, and so is any
+command other than those above. The forwarded frame of every command other
+than collect is unchanged apart from its hop count.
+
+Status byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - done
+     - the last accepted command has finished, and a read's data is in the result register
+   * - 1
+     - busy
+     - a command is in flight
+   * - 2
+     - error
+     - the last command was refused or lost to a reset
+   * - 7:3
+     -
+     - zero
+
+Registers, reached by register write and register read. An address not in
+the table is refused with the error bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - STATUS
+     - read, write 1 to clear
+     - 0
+     - [0] aligned, [1] phase_error (write 1 to clear), [7:4] map_valid of chambers 3 to 0, [11:8] active bank of chambers 3 to 0
+   * - 0x0001
+     - SWAP
+     - write
+     -
+     - [3:0] swap the banks of each chamber whose bit is set
+   * - 0x0010 + k
+     - DELAY_k (k = 0 to 3)
+     - read, write
+     - 0
+     - [2:0] anode delay of chamber k in BX
+
+Reading SWAP returns 0. Unused bits read as 0.
+
+Clock domain crossing
+---------------------
+
+The ring side holds command, address and data while it raises a request. A
+four-phase handshake, request and acknowledge both resting low, with
+two-flop synchronisers, carries the command into the clk_bx domain. There
+the command is copied on acceptance, executed (register accesses and swaps
+at the next BX boundary, map accesses by one port 0 access), read data is
+put into the copy, and the acknowledge is raised. The ring side then takes
+the read data, drops the request, and marks the command done once the
+acknowledge has fallen.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - BX phase and counter, ``aligned``, ``phase_error``, delays (0), active banks (0), ``map_valid``, every valid bit in delay lines, windows and pipelines, the clk_bx side of the handshake
+     - SRAM contents, the ring side
+   * - ``ring_rst_n``
+     - ring framing, forwarding, status, the ring side of the handshake
+     - configuration, SRAM contents, traffic
+
+Either reset may be asserted alone, for any number of cycles from one, at
+any time. Each domain sees a synchronised copy of the other's reset, and
+the rules below keep a command from being replayed, lost without an error,
+or invented:
+
+* ``rst_n`` sets a reset flag in the clk_bx domain, which stays set until
+  the ring side has seen it through its synchroniser and confirmed it. So a
+  pulse as short as one clk_bx cycle is always seen by the ring side.
+* While the ring side sees that flag or ``rst_n`` itself, it drops any
+  request in flight, marks the command with the error bit, and refuses new
+  commands.
+* While the clk_bx side sees ``ring_rst_n`` asserted, or its own reset flag
+  is still set, it accepts no request. A request that is already high when
+  either reset ends is never executed: the ring side has dropped it.
+* A command that the clk_bx side has already accepted when ``ring_rst_n``
+  is asserted is still executed. Its status is lost with the ring side's
+  state.
+* After ``ring_rst_n`` the ring side raises no new request until the
+  acknowledge it sees is low.
+
+Unknown values
+--------------
+
+After ``rst_n`` has been held low for 2 cycles and ``ring_rst_n`` for 2
+``ring_clk`` cycles, with both clocks running, no output is unknown, even
+when every register and SRAM word started unknown.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_bx``, ``rst_n``
+     - in
+     - 1
+     - clock and synchronous reset
+   * - ``event_data``
+     - in
+     - 136
+     - event word, new in the cycle in which ``event_strobe`` is high
+   * - ``event_strobe``
+     - in
+     - 1
+     - high for one cycle in each BX once the top is aligned
+   * - ``result_data``
+     - out
+     - 64
+     - LCT0 in bits 31:0, LCT1 in bits 63:32
+   * - ``result_strobe``
+     - out
+     - 1
+     - high in the cycle in which ``result_data`` is new
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 1 each
+     - scan controls and chain input
+   * - ``scan_out``
+     - out
+     - 1
+     - chain output
+
+Event word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0
+     - cathode 0
+   * - 35:18
+     - cathode 1
+   * - 67:36
+     - range word of anode 0
+   * - 78:68
+     - anode 0 (delayed)
+   * - 89:79
+     - anode 1 (delayed)
+   * - 121:90
+     - range word of anode 1
+   * - 133:122
+     - BX number of the cathodes
+   * - 134
+     - map_valid: the range words come from a valid map
+   * - 135
+     - window clear: empty the window before this event's anodes enter it
+
+Bits 67:0 form the first half that crosses the spine and bits 135:68 the
+second. ``event_strobe`` pulses once every two cycles. The result of the
+event whose strobe is in cycle E is in ``result_data`` from cycle E + 6,
+with ``result_strobe`` high in that cycle, and stays there for two cycles.
+The partition accepts one event every second cycle whatever the data.
+After ``rst_n`` the window is empty and ``result_data`` is zero.
+
+Only bits 1:0 of the BX number enter the LCT word. The partition keeps the
+whole number on its port so that the top sends the event word unchanged.
