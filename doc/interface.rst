@@ -105,8 +105,12 @@ and every event already in flight is discarded. All four LCT ports are
 driven with zero words from the cycle after the realigning BX0 until the
 first event whose cathode half arrived after that BX0 reaches the pins. The
 first event sent to each partition after the realignment has its window
-clear bit set, so anodes captured under the old phase never pair. A BX0 in
-phase A only sets the BX counter to 0.
+clear bit set, so anodes captured under the old phase never pair. For the
+same reason every delay-line entry is emptied at the realignment, except the
+anode half taken in the BX0 cycle itself, which is the anode half of the new
+BX 0. With the BX0 in cycle T, the LCT ports read zero in cycles T + 1 to
+T + 11, and LCT0 of the new BX 0 leaves in cycle T + 12. A BX0 in phase A
+only sets the BX counter to 0.
 
 Chamber halves
 --------------
@@ -362,11 +366,27 @@ Commands:
      - replace the address bytes of the forwarded frame with {status, 0x00} and its data bytes with the result register
 
 Commands 0x01 to 0x04 are carried into the clk_bx domain one at a time. A
-new one that arrives while one is in flight is refused, and so is any
-command other than those above. The forwarded frame of every command other
-than collect is unchanged apart from its hop count.
+frame that starts while a command is in flight is refused, even if that
+command finishes before the frame's eighth byte. Any command other than
+those above is refused too. The forwarded frame of every command other
+than collect is unchanged apart from its hop count. ``ring_data_out`` is 0
+whenever ``ring_strobe_out`` is low.
 
-Status byte:
+Register reads and writes take effect in the next BX boundary cycle. A map
+write ends with the SRAM write, and a map read once the word is in the
+result register. Only reads change the result register, and
+``ring_rst_n`` clears it. A collect takes the result register as it is, so
+its data is meaningful only when done is set.
+
+Map commands ignore address bits 15:9. Register commands are refused unless
+the address is one of those in the register table.
+
+Status byte. An accepted command sets busy and clears done and error. When
+it finishes, busy falls and done rises. A refused command sets error and
+leaves done and busy as they were, so a refusal during a command shows
+0x06, and 0x05 once that command has finished. A command lost to a reset
+shows error alone. Collect changes nothing. ``ring_rst_n`` clears the
+status.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +434,10 @@ the table is refused with the error bit.
      - 0
      - [2:0] anode delay of chamber k in BX
 
-Reading SWAP returns 0. Unused bits read as 0.
+Reading SWAP returns 0. Unused bits read as 0. Every DELAY_k write loads
+the delay and empties that chamber's delay line, even when the value is
+unchanged. A phase error in the same cycle as a write of 1 to
+``phase_error`` leaves the bit set.
 
 Clock domain crossing
 ---------------------
@@ -449,12 +472,15 @@ any time. Each domain sees a synchronised copy of the other's reset, and
 the rules below keep a command from being replayed, lost without an error,
 or invented:
 
-* ``rst_n`` sets a reset flag in the clk_bx domain, which stays set until
-  the ring side has seen it through its synchroniser and confirmed it. So a
-  pulse as short as one clk_bx cycle is always seen by the ring side.
-* While the ring side sees that flag or ``rst_n`` itself, it drops any
-  request in flight, marks the command with the error bit, and refuses new
-  commands.
+* The ring side sees a long ``rst_n`` through a synchronised copy. After
+  every ``rst_n``, however short, the clk_bx side also raises a reset flag
+  when the reset ends and lowers it only once the ring side has confirmed
+  it through its synchroniser. So a pulse as short as one clk_bx cycle, or
+  two pulses in a row, is always seen by the ring side.
+* While the ring side sees ``rst_n`` or that flag, it drops any request in
+  flight, marks the command with the error bit, and refuses new commands.
+  After an ``rst_n`` alone this lasts up to about six ring_clk cycles, and
+  after a ``ring_rst_n`` alone two cycles.
 * While the clk_bx side sees ``ring_rst_n`` asserted, or its own reset flag
   is still set, it accepts no request. A request that is already high when
   either reset ends is never executed: the ring side has dropped it.
@@ -463,6 +489,8 @@ or invented:
   state.
 * After ``ring_rst_n`` the ring side raises no new request until the
   acknowledge it sees is low.
+* A command that finished just before ``rst_n``, whose acknowledge the ring
+  side had not seen yet, is reported with the error bit although it ran.
 
 Unknown values
 --------------

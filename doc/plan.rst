@@ -1,0 +1,295 @@
+Design plan
+===========
+
+The correlator pairs anode and cathode trigger candidates from four cathode
+strip chambers and sends up to two local charged tracks (LCTs) per chamber
+per bunch crossing (BX). One chip serves four chambers, so the endcap's 540
+chambers take 135 chips. The block runs at 80.16 MHz on ``clk_bx``, twice
+the bunch rate, in sky130hd at the ss corner (1.60 V, 100 C).
+
+The top level ``correlator`` holds the input capture, the anode delay
+lines, the map lookups in four SRAMs, the spine stations, the LCT
+formatting and the register ring. The pairing is done in four copies of one
+hardened partition, ``matcher``, one per chamber. Ports, bit layouts and
+the behaviour seen at the ports are given in the interface specification
+(doc/interface.rst). This document explains how the block is built.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Use
+   * - ``clk_bx``
+     - 12.475 ns
+     - south pin, at the edge midpoint
+     - everything but the ring side
+   * - ``ring_clk``
+     - 50 ns
+     - north pin
+     - register ring node, asynchronous to clk_bx
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+     - Use
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - normal operation
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 50 ns
+     - scan shift
+
+Setup uncertainty is 375 ps and hold uncertainty 50 ps on both clocks, with
+5% on-chip variation early and late on cells and nets. The SRAMs have a
+typical Liberty view only, so they get a 10% derate, and every SRAM timing
+figure in this project is an estimate.
+
+Both resets are synchronous and active low: ``rst_n`` on clk_bx and
+``ring_rst_n`` on ring_clk. What each clears is in the interface
+specification, section Resets.
+
+Units
+-----
+
+Top level (``correlator``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - input capture
+     - ``input_capture``
+     - BX phase and 12-bit BX counter, BX0 alignment and phase error, capture of the chamber halves
+   * - anode delay
+     - ``anode_delay``
+     - one per chamber, eight entries of anode pairs, read 0 to 7 BX back, clock gated once per BX
+   * - map lookup
+     - ``map_lookup``
+     - one per chamber, SRAM port 1 addresses and the range words of both anodes
+   * - map memory
+     - ``map_sram``
+     - wrapper of one ``sky130_sram_1kbyte_1rw1r_32x256_8`` with its read registers
+   * - spine station
+     - ``spine_station``
+     - east event words assembled from two halves, west results cut into LCTs
+   * - LCT format
+     - ``lct_format``
+     - output registers, LCT0 then LCT1, blanking after a phase error
+   * - ring control
+     - ``ring_control``
+     - ring node on ring_clk, handshake into clk_bx, configuration banks, map access
+
+Partition (``matcher``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - anode window
+     - anode pairs of the current and WINDOW_DEPTH - 1 previous events with their ranges, shifted once per BX through a clock gate
+   * - pairing matrix
+     - each of two cathodes against all 2 x WINDOW_DEPTH anodes: range check and pair quality
+   * - best two
+     - best and second-best anode of each cathode
+   * - final pick
+     - LCT0 and LCT1 with the ghost rule, into the result register
+
+WINDOW_DEPTH is 7. It sets the partition's size more than anything else,
+but not its throughput or latency.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the cathode half of BX n is at the west pins.
+It is a phase B cycle. The anode half that pairs with it in window position
+0 arrived 2d + 1 cycles earlier, d being the chamber's anode delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register at the end of cycle
+     - West chambers (0, 1)
+     - East chambers (2, 3)
+   * - -1
+     - anode half written into the delay line
+     - same
+   * - 0
+     - cathode half captured, delayed anode pair read, anode 0 address into SRAM port 1
+     - same
+   * - 1
+     - anode 0 range read, anode 1 address into SRAM
+     - same
+   * - 2
+     - anode 1 range read, west word complete
+     - first half (cathodes, anode 0 range) into the spine station
+   * - 3
+     - matcher input register
+     - second half into the spine station
+   * - 4
+     - window shift
+     - matcher input register
+   * - 5
+     - pairing matrix
+     - window shift
+   * - 6
+     - best two, first stage
+     - pairing matrix
+   * - 7
+     - best two, second stage
+     - best two, first stage
+   * - 8
+     - final pick, result register
+     - best two, second stage
+   * - 9
+     - result into the spine station
+     - final pick, result register
+   * - 10
+     - LCT0 output register
+     - LCT0 output register
+   * - 11
+     - LCT1 output register
+     - LCT1 output register
+
+LCT0 is at the east pins in cycle 11 and LCT1 in cycle 12, so the latency
+is 12 cycles against the specification's limit of 18. Odd cycles are phase
+A, so LCT0 always leaves in phase A. Should a partition ever need another
+stage, stages are added in pairs (one BX each), giving 14 or 16 cycles. No
+station can be added to the spine.
+
+Every partition port is registered inside the partition, and every path
+across the boundary is a single-cycle path. There are no multicycle paths.
+
+The east words cross the west column as two 68-bit halves on the same
+wires, one per cycle. So each east chamber needs 69 wires instead of 137
+over the west partitions, which are routed on met1 to met4 and leave only
+met5 to the top.
+
+Throughput is one event per partition every two cycles. With two LCTs per
+event that makes eight LCTs per BX for the chip.
+
+Memories
+--------
+
+Each chamber has one ``sky130_sram_1kbyte_1rw1r_32x256_8`` (256 words of 32
+bits). Address bit 7 selects the bank and bits 6:0 the wire group. Port 1
+reads one anode's range every cycle (anode 0 in phase B, anode 1 in phase
+A). Port 0 serves the ring and touches only the standby bank, so it never
+meets port 1 on one address. A bank swap is itself a ring command, and ring
+commands run one at a time, so a swap never overtakes a pending map write.
+The swap takes effect at a BX boundary, and the bank bit is registered
+once per event with anode 0's address, so both anodes of one event see one
+bank.
+
+Each chamber's ``map_valid`` bit is cleared by ``rst_n`` and set by a swap.
+Until it is set, that chamber's anodes never pair. This keeps a half-loaded
+or random map from producing LCTs after a reset or at power-up.
+
+The macro drives read data after the falling edge, and the wrapper
+registers it at the next rising edge. In test mode both ports are
+deselected.
+
+Register ring
+-------------
+
+The ring node runs on ring_clk and forwards every byte with a fixed delay of
+two cycles, so a chain of 135 chips needs no address pins. A command is
+carried into clk_bx by a four-phase request and acknowledge through two-flop
+synchronisers, with command, address and data held stable on the ring side
+while the request is high. The clk_bx side copies them on acceptance.
+
+Neither reset can replay, lose or invent a command. ``rst_n`` leaves a flag
+that stays set until the ring side has seen it, so even a one-cycle pulse
+drops the ring side's request and marks the command with the error bit. A
+frame starts only on a rising strobe that is sampled through the ring reset
+too, so a reset that ends in mid-frame cannot turn a data byte into a hop
+count.
+
+Clocking
+--------
+
+clk_bx enters at the middle of the south edge. A scripted H-tree runs along
+the south band on met5 to the spine, up the spine on met4 to the centre of
+the array, and along the middle channel on met5 to the centre of each
+column. There it splits into two tap buffers, one at each partition's clock
+pin. The four tap arrivals must lie within 100 ps at ss.
+
+The top's registers get ordinary trees from their own points on the trunk,
+balanced to the tap arrival plus the partition's internal insertion. Flat
+insertion delay must stay at most 6.0 ns and skew at most 0.7 ns at ss.
+
+The block's port budgets count from the mean clock arrival at its
+registers. A neighbour that times the same ports from the clk_bx pin sees
+the insertion delay added to each input and output path. With the
+specification's output delay of 6.2 ns and 375 ps of uncertainty, 5.9 ns
+remain from the pin for insertion, clock-to-output and the output buffer,
+so the insertion at the LCT and chamber port registers is held to 4.5 ns.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
+``clock_gate`` wrapper, on the anode delay lines, the partition windows and
+the configuration banks. Their enable is forced on while ``rst_n`` is low,
+so the synchronous reset reaches every gated register. Their test enable is
+``test_mode``, so all gates are open in shift mode.
+
+ring_clk has its own small tree at the north edge.
+
+Scan
+----
+
+Full scan with sky130 scan flip-flops, in eight chains. Chain k (k = 0 to
+3) runs through partition k, chains 4 to 6 through the top's clk_bx
+registers and chain 7 through the ring_clk registers, so no chain crosses
+clocks. No chain ends on the first stage of a synchroniser. The partition's
+scan ports are declared in its RTL.
+
+Partition budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - input delay, from the mean clock arrival
+     - 7.0 ns max, 0.1 ns min
+   * - output delay
+     - 8.0 ns max, -0.15 ns min
+   * - uncertainty, OCV
+     - 375 ps setup, 50 ps hold, 5% early and late
+
+The top launches each partition input from a register in the input region
+or a spine station. Its clock-to-output at ss (about 0.5 ns with derate)
+and up to 700 um of buffered met5 wire fit in 7.0 ns. That leaves the
+partition 12.475 - 7.0 - 0.375 = 5.1 ns for its input buffers and setup.
+On the output side the partition must present its result within
+12.475 - 8.0 = 4.475 ns of the edge, which its result register does with a
+wide margin, and the top has 8.0 - 0.375 = 7.6 ns for the wire to the
+station or the output region.
+
+At ff the clock-to-output of an sdfxtp flop with 5% early derate is 0.17 to
+0.22 ns. A minimum input delay of 0.1 ns and an output hold of 0.15 ns
+after the edge put the boundary hold repair into the partition, where the
+buffers are cheap, rather than into the top, whose 8% hold-buffer
+allowance the 548 input bits would otherwise use up.
+
+Power
+-----
+
+The top grid runs on met4 (vertical) and met5 (horizontal). Each partition
+has met1 rails and met4 straps, and its met4 supply pins are joined by the
+top's met5 straps over it. The SRAM rings (met3 and met4) join the top
+grid. The grid is fed at the die boundary, where the chip grid meets the
+block.
+
+Static IR drop is limited to 3% per rail over both levels together. Their
+drops add, so the limit is split into 2% at the top and 1% inside a
+partition. Each SRAM counts as 4 mW.
