@@ -213,10 +213,10 @@ Pairing
 -------
 
 The partition keeps a window of the anode pairs of the last ``WINDOW_DEPTH``
-events (7 in this design). Position 0 holds the anode pair of the current
+events (9 in this design). Position 0 holds the anode pair of the current
 event, position p the pair of p events earlier. Anode j of the window, for
 j = 0 to 2 x WINDOW_DEPTH - 1, is anode (j mod 2) of position j / 2. The
-window centre is position C = (WINDOW_DEPTH - 1) / 2, which is 3.
+window centre is position C = (WINDOW_DEPTH - 1) / 2, which is 4.
 
 Cathode c and anode j form a pair when all of these hold:
 
@@ -253,14 +253,14 @@ has its own key, so the ranking never depends on comparator order.
    both cathodes pair, and never two LCTs that share a cathode or an anode.
 
 Examples, with both cathodes of quality 5 and all anodes of quality 1 in
-window position 3:
+window position 4:
 
-* Cathode 0 is in range of anode 6 only, cathode 1 of anodes 6 and 7.
-  Anode 6 has the better key (lower index), so both best pairs use anode 6
-  with equal keys. LCT0 is cathode 0 with anode 6, and LCT1 is cathode 1
-  with anode 7.
-* Cathode 0 is in range of anodes 6 and 7, cathode 1 of anode 6 only.
-  LCT0 is cathode 0 with anode 6. Cathode 1 has no second pair, so LCT1 is
+* Cathode 0 is in range of anode 8 only, cathode 1 of anodes 8 and 9.
+  Anode 8 has the better key (lower index), so both best pairs use anode 8
+  with equal keys. LCT0 is cathode 0 with anode 8, and LCT1 is cathode 1
+  with anode 9.
+* Cathode 0 is in range of anodes 8 and 9, cathode 1 of anode 8 only.
+  LCT0 is cathode 0 with anode 8. Cathode 1 has no second pair, so LCT1 is
   empty.
 
 Anodes are not used up across events. Every event is matched against the
@@ -567,7 +567,8 @@ Event word:
 Bits 67:0 form the first half that crosses the spine and bits 135:68 the
 second. ``event_strobe`` pulses once every two cycles. The result of the
 event whose strobe is in cycle E is in ``result_data`` from cycle E + 6,
-with ``result_strobe`` high in that cycle, and stays there for two cycles.
+with ``result_strobe`` high in that cycle, and stays there until the next
+result, so for at least two cycles.
 The partition accepts one event every second cycle whatever the data.
 After ``rst_n`` the window is empty and ``result_data`` is zero.
 

@@ -104,8 +104,14 @@ Partition (``matcher``):
    * - final pick
      - LCT0 and LCT1 with the ghost rule, into the result register
 
-WINDOW_DEPTH is 7. It sets the partition's size more than anything else,
-but not its throughput or latency.
+WINDOW_DEPTH is 9. It sets the partition's size more than anything else,
+but not its throughput or latency. The plan started from 7 and allowed 5 to
+9 after trial synthesis. The partition synthesized to 4,054, 5,420 and 7,013
+cells at depths 5, 7 and 9 (Yosys, before scan and placement buffers), all
+below the estimate of about 15,000, so 9 comes nearest. The difference comes
+from the best-two selection. The key's fixed fields (distance from the
+centre, age, anode index) give the window's anodes a constant order, so the
+comparators see only valid and quality, not the whole key.
 
 Pipeline
 --------

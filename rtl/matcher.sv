@@ -2,7 +2,7 @@
 // anodes enter a window of the last WINDOW_DEPTH events, and both cathodes
 // are paired with every anode in the window. The best two pairs leave as LCT0
 // and LCT1 in result_data, six cycles after the event's strobe.
-module matcher #(parameter int WINDOW_DEPTH = 7) (
+module matcher #(parameter int WINDOW_DEPTH = 9) (
     input  logic         clk_bx,
     input  logic         rst_n,        // synchronous, active low
     input  logic [135:0] event_data,
