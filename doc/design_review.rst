@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it, and again by a second reading of the
+plan and the requirements. Each row gives the failing case, its severity,
+the fix that the specification now carries (or the reason for none), and
+the test or run that covers it. Bench runs are named by their plusargs
+(``correlator_tb +test=X`` is the top-level testbench, ``matcher_tb
++test=X`` the partition's), followed by the names of the cases that the
+run prints.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Two cathodes of equal quality in range of one anode give equal keys, so
+       LCT0, LCT1 and even the number of LCTs depend on comparator order.
+     - serious
+     - The cathode index is the last key field. Cathode 0 wins and cathode 1
+       falls back to its second-best anode (interface, Best two).
+     - ``matcher_tb +test=ghost`` (both asymmetric variants, expected values
+       written out and from the model); ``correlator_tb +test=pairing``:
+       equal_cathodes_cathode0_narrower, equal_cathodes_cathode1_narrower
+   * - 2
+     - A reset of one clock domain breaks a toggle handshake: a ring reset
+       executes a command built from reset values, an ``rst_n`` replays the
+       last command, a command issued during reset runs later.
+     - serious
+     - Four-phase handshake resting low, command copied on acceptance, each
+       side sees the other's reset, refused commands get the error status, a
+       request still high when a reset ends is never executed.
+     - ``correlator_tb +test=reset_bx``: rst_n_mid_traffic_command_in_flight,
+       register_write_during_rst_n; ``+test=reset_ring``:
+       ring_rst_n_command_in_flight, ring_rst_n_alone_keeps_configuration.
+       Each resets one domain alone in mid-traffic with a ring command in
+       flight, then makes a ring access and sends a chamber word in the first
+       cycle after the reset.
+   * - 3
+     - The synchronous reset never reaches registers behind the once-per-BX
+       clock gates, so six pre-reset anodes stay valid and form LCTs after
+       reset.
+     - serious
+     - Clock-gate enables are forced on while ``rst_n`` is low. ``rst_n``
+       clears every valid bit in delay lines, windows and pipelines.
+     - ``matcher_tb +test=reset``; ``correlator_tb +test=reset_bx``:
+       rst_n_mid_traffic_command_in_flight (full window at the reset, no LCT
+       until a map is swapped in); sign-off gatesim from random and all-ones
+       starts (run on the matcher's placed netlist)
+   * - 4
+     - The SRAM pins for address bits 7:4 and all of port 0 face the die edge,
+       and the first die width left 40 um between macros that need 60 um.
+     - serious
+     - Orientations from the LEF (north row MX, south row R0), 60 um between
+       macros of a row, 60 um edge channels north and south, 40 um at the
+       west edge.
+     - Top floorplan and placement; global route of the SRAM region without
+       overflow (first full pass); layout picture under runs/
+   * - 5
+     - A 0.3 ns input minimum at the partition is missed at ff on all 548
+       input bits, and padding them at the top would use most of its 8%
+       hold-buffer allowance.
+     - serious
+     - Partition input minimum 0.1 ns and outputs held 0.15 ns after the
+       edge, so the partition pays its own boundary hold.
+     - Flat timing across both levels in the four contexts at ff, and the
+       hold-buffer area per level (first full pass)
+   * - 6
+     - A bank swap at the BX boundary splits one event between two banks.
+     - minor
+     - The bank bit is registered once per event with anode 0's address and
+       reused for anode 1.
+     - ``correlator_tb +test=bank_swap``: swap_in_mid_traffic
+   * - 7
+     - One tap per column cannot give four tap arrivals.
+     - minor
+     - Four tap buffers, one at each partition's clock pin.
+     - H-tree script and the own tap-spread measurement (first full pass)
+   * - 8
+     - Without the strip section, cathodes at one half-strip in sections 0
+       and 1 give identical LCTs.
+     - minor
+     - Section bit added to the LCT word, BX number cut to two bits.
+     - ``matcher_tb +test=edges``; ``correlator_tb +test=pairing``:
+       equal_half_strips_both_sections, equal_half_strips_section1_only
+   * - 9
+     - Changing an anode delay re-reads or skips delay-line entries, so one
+       hit can give two LCTs.
+     - minor
+     - A delay load empties that chamber's delay line. The blind interval is
+       the new delay, up to 7 BX.
+     - ``correlator_tb +test=delays``: delay_sweep_step_0 to
+       delay_sweep_step_7, delay_change_up_and_down (2 to 5, 5 to 2, 5 to 0,
+       and a write of an unchanged value)
+   * - 10
+     - Before the first BX0 the phase is a guess, so cathodes can be read as
+       anodes and the sticky error set falsely.
+     - minor
+     - Chamber halves are empty until the first BX0, which sets ``aligned``.
+       The phase error is only for a misplaced BX0 after alignment.
+     - ``correlator_tb +test=phase``: reset_release_phase_a_bx0_even,
+       reset_release_phase_a_bx0_odd, reset_release_phase_b_bx0_even,
+       reset_release_phase_b_bx0_odd, status_read_before_first_bx0
+   * - 11
+     - A single spare partition stage moves LCT0 into phase B.
+     - minor
+     - Spare stages come in pairs, and LCT0 always leaves in an odd cycle.
+     - latency_and_phase_probe at the end of every ``correlator_tb`` run, a
+       phase check of every LCT word in every cycle, and ``FIGURE
+       latency_cycles`` from ``+test=workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 12
+     - Timed from the clk_bx pin, 6.0 ns of insertion leaves no room for the
+       LCT outputs' 6.2 ns budget, and the chamber inputs need hold delay.
+       Sign-off counts port budgets from the mean arrival and does not see
+       it.
+     - serious
+     - The insertion at the port registers is held to 4.5 ns (plan,
+       Clocking). Not built yet: no clock tree exists.
+     - Own pin-referenced port timing after the clock tree (first full pass)
+   * - 13
+     - A two-cycle ``rst_n`` pulse between two ring_clk edges is never seen by
+       the ring side, so it waits forever or reports done for a write that
+       did not happen.
+     - serious
+     - After every ``rst_n`` the clk_bx side raises a reset flag that stays
+       up until the ring side confirms it. The ring side drops its request
+       and reports the error bit.
+     - ``correlator_tb +test=reset_bx``: rst_n_pulse_during_map_write
+   * - 14
+     - The top's IR-drop run would see only the SRAMs' power, not the
+       partitions' current through the top grid.
+     - serious
+     - Each matcher counts at the top with the power of its own sign-off
+       run, which is sign-off's rule for a hardened block. Not built yet.
+     - Correlator sign-off ir check, and the own IR sum across both levels
+       (first full pass)
+   * - 15
+     - After ``rst_n`` bank 0 becomes active even when it holds half a map or
+       random data, so wrong LCTs leave with valid high.
+     - serious
+     - A ``map_valid`` bit per chamber, cleared by ``rst_n`` and set by a
+       swap. Until it is set the chamber's anodes never pair.
+     - ``correlator_tb +test=reset_bx``: plausible_map_in_bank0,
+       map_valid_clear_after_rst_n, map_reload_after_rst_n
+   * - 16
+     - A ring reset that ends in mid-frame turns a data byte into a hop count
+       and can execute a false write.
+     - serious
+     - Frames are separated by a strobe-low cycle, start only on a rising
+       strobe sampled through the reset, and shorter runs are discarded.
+     - ``correlator_tb +test=reset_ring``: ring_rst_n_ends_mid_frame,
+       ring_rst_n_ends_before_frame, ring_rst_n_ends_in_long_run
+   * - 17
+     - After a phase error, events in flight leave with LCT0 in phase B.
+     - minor
+     - A phase error discards all events in flight and zeroes the LCT ports
+       until the first event of the new phase reaches them.
+     - ``correlator_tb +test=phase``: phase_error_in_flight
