@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at ss for setup and at
+ff for hold, with 5% OCV and the specification's uncertainty; before the
+clock tree they use ideal clocks and placement parasitics. Area is standard
+cell area without taps and macros. The commit is the one whose files the
+run read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Commit
+     - Record
+   * - matcher depth sweep
+     - matcher
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,054 / 5,420 / 7,013
+     - 40,266 / 52,166 / 66,217
+     - a9ec739
+     - matcher_depth.rst
+   * - matcher place, depth 7
+     - matcher
+     - placement
+     - +1.917
+     - 0
+     - +0.059
+     - not run
+     - not run
+     - 8,034
+     - 83,212
+     - a9ec739
+     - matcher_place_depth7.rst
+   * - matcher place, depth 9
+     - matcher
+     - placement
+     - +1.884
+     - 0
+     - +0.056
+     - not run
+     - not run
+     - 9,982
+     - 103,928
+     - 67cb82e
+     - matcher_place_depth9.rst
