@@ -298,4 +298,8 @@ block.
 
 Static IR drop is limited to 3% per rail over both levels together. Their
 drops add, so the limit is split into 2% at the top and 1% inside a
-partition. Each SRAM counts as 4 mW.
+partition. Each SRAM counts as 4 mW. Each matcher counts at the top with
+the power of its own sign-off run, from its sustained workload, because
+the partitions hold most of the cells and all of their current flows
+through the top's met5 straps. A top-level IR run without that figure for
+every matcher is not valid.

@@ -1,5 +1,6 @@
 # Small PNG of a placed or routed database for the run records: every
-# instance filled in the colour of its top-level unit, macros outlined.
+# instance filled in the colour of its top-level unit, macros outlined,
+# taps and fill left out.
 # Usage: openroad -python -no_init scripts/layout_picture.py DB PNG [WIDTH]
 import struct
 import sys
@@ -21,6 +22,7 @@ pixels = [bytearray(b"\xff\xff\xff" * width) for _ in range(height)]
 palette = [
     (31, 119, 180), (255, 127, 14), (44, 160, 44), (214, 39, 40), (148, 103, 189),
     (140, 86, 75), (227, 119, 194), (188, 189, 34), (23, 190, 207), (90, 90, 160),
+    (0, 0, 0), (120, 160, 60), (200, 80, 120), (60, 60, 60),
 ]
 units = {}
 
@@ -60,7 +62,6 @@ for instance in block.getInsts():
         macros.append(instance)
         continue
     if master.isEndCap() or "tap" in master.getName() or "fill" in master.getName() or "decap" in master.getName():
-        fill(instance.getBBox(), (200, 200, 200))
         continue
     fill(instance.getBBox(), unit_colour(instance.getName()))
 
