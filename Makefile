@@ -146,7 +146,7 @@ ci:
 	bash scripts/ci.sh
 
 ci-flow:
-	$(MAKE) --no-print-directory matcher_build=build/ci/matcher place-matcher
+	$(MAKE) --no-print-directory matcher_build=build/ci/matcher place-matcher abstract-matcher
 	BUILD_DIR=build/ci/matcher openroad -threads $(threads) -no_init -exit \
 		-log build/ci/matcher/logs/check_flow.log flow/matcher/check_flow.tcl
 

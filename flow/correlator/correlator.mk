@@ -1,0 +1,121 @@
+# Correlator top-level flow, included by the project Makefile
+#
+# Each stage depends on a stamp that changes only when the content of the
+# stage's inputs changes (flow/common/stamp.sh).
+
+correlator_build := build/correlator
+correlator_threads := 4
+correlator_stamps := $(correlator_build)/stamps
+correlator_reports := $(correlator_build)/reports
+correlator_logs := $(correlator_build)/logs
+correlator_matcher_views := build/matcher/views
+
+correlator_rtl := $(sort $(wildcard rtl/*.sv))
+correlator_sdc := flow/correlator/correlator.sdc
+correlator_openroad := BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) \
+	openroad -threads $(correlator_threads) -no_init -exit -log
+
+correlator_sram_name := sky130_sram_1kbyte_1rw1r_32x256_8
+correlator_sram_kit := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+correlator_sram_lib := $(correlator_build)/views/$(correlator_sram_name).lib
+correlator_sram_lef := $(correlator_build)/views/$(correlator_sram_name).lef
+correlator_matcher_lef := $(correlator_matcher_views)/matcher.lef
+correlator_matcher_libs := $(correlator_matcher_views)/matcher_ss.lib $(correlator_matcher_views)/matcher_ff.lib
+
+.PHONY: synth-correlator floorplan-correlator pdn-correlator place-correlator \
+	early-correlator check-floorplan-correlator correlator-force
+
+synth-correlator: $(correlator_build)/1_synth.v
+floorplan-correlator: $(correlator_build)/2_1_floorplan.odb
+pdn-correlator: $(correlator_build)/2_2_pdn.odb
+place-correlator: $(correlator_build)/3_place.odb
+
+correlator-force:
+
+# Stamps
+correlator_synth_inputs := $(correlator_rtl) $(correlator_sdc) flow/correlator/config.mk flow/correlator/synth_blackbox.tcl $(correlator_sram_lib)
+correlator_floorplan_inputs := $(correlator_build)/1_synth.v $(correlator_sdc) flow/correlator/floorplan.tcl \
+	flow/correlator/libraries.tcl $(correlator_sram_lef) $(correlator_sram_lib) $(correlator_matcher_lef) $(correlator_matcher_libs)
+correlator_pdn_inputs := $(correlator_build)/2_1_floorplan.odb flow/correlator/pdn.tcl
+correlator_place_inputs := $(correlator_build)/2_2_pdn.odb $(correlator_sdc) flow/correlator/place.tcl \
+	flow/correlator/libraries.tcl flow/correlator/report_timing.tcl $(correlator_sram_lib) $(correlator_matcher_libs)
+
+$(correlator_stamps)/synth: $(correlator_synth_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_synth_inputs)
+
+$(correlator_stamps)/floorplan: $(correlator_floorplan_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_floorplan_inputs)
+
+$(correlator_stamps)/pdn: $(correlator_pdn_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_pdn_inputs)
+
+$(correlator_stamps)/place: $(correlator_place_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_place_inputs)
+
+# Run-time copies of the SRAM views
+# The Liberty view limits the address and mask pins to 0.04 ns of slew, which
+# no kit cell meets and which stops repair_design at the slow corner. The
+# copy drops that limit, and the SDC's own limit applies instead.
+$(correlator_sram_lib): $(correlator_sram_kit)/lib/$(correlator_sram_name)_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The LEF gives no antenna gate area, so nets into the macro can break the
+# antenna rule while check_antennas passes. The copy gives every input pin
+# the gate area of a small kit input.
+$(correlator_sram_lef): $(correlator_sram_kit)/lef/$(correlator_sram_name).lef
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# Synthesis with ORFS, the matcher as a black box
+# ABC maps against the slow corner, where the clock is specified. The ORFS
+# platform sets LIB_FILES itself, so it is given on the command line, with
+# the SRAM view that makes the macro a black box.
+correlator_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/correlator/config.mk) \
+	WORK_HOME=$(abspath $(correlator_build)/orfs) FLOW_VARIANT=base NUM_CORES=$(correlator_threads) \
+	LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(correlator_sram_lib))"
+
+$(correlator_build)/1_synth.v: $(correlator_stamps)/synth
+	@mkdir -p $(correlator_reports)
+	$(correlator_orfs) do-yosys-canonicalize
+	$(correlator_orfs) do-yosys
+	cp $(correlator_build)/orfs/results/sky130hd/correlator/base/1_2_yosys.v $@
+	cp $(correlator_build)/orfs/reports/sky130hd/correlator/base/synth_stat.txt $(correlator_reports)/synth_stat.txt
+
+# Floorplan, power grid and placement in OpenROAD
+$(correlator_build)/2_1_floorplan.odb: $(correlator_stamps)/floorplan
+	@mkdir -p $(correlator_logs) $(correlator_reports)
+	$(correlator_openroad) $(correlator_logs)/2_1_floorplan.log flow/correlator/floorplan.tcl
+
+$(correlator_build)/2_2_pdn.odb: $(correlator_stamps)/pdn
+	@mkdir -p $(correlator_logs)
+	$(correlator_openroad) $(correlator_logs)/2_2_pdn.log flow/correlator/pdn.tcl
+
+$(correlator_build)/3_place.odb: $(correlator_stamps)/place
+	@mkdir -p $(correlator_logs) $(correlator_reports)
+	$(correlator_openroad) $(correlator_logs)/3_place.log flow/correlator/place.tcl
+
+# Checks
+# The floorplan check runs on the placed database, and must fail on each bad
+# case under tests/cases.
+correlator_cases := correlator_flipped_sram
+correlator_check = PLACED_DB=$(1) openroad -threads $(correlator_threads) -no_init -exit \
+	scripts/check_floorplan_correlator.tcl
+
+check-floorplan-correlator: $(correlator_build)/3_place.odb
+	$(call correlator_check,$<)
+	@mkdir -p $(correlator_build)/cases
+	@for case in $(correlator_cases); do \
+		PLACED_DB=$< CASE_DB=$(correlator_build)/cases/$$case.odb \
+			openroad -threads $(correlator_threads) -no_init -exit tests/cases/$$case.tcl \
+			> $(correlator_build)/cases/$$case.log 2>&1 || exit 1; \
+		if $(call correlator_check,$(correlator_build)/cases/$$case.odb) \
+				>> $(correlator_build)/cases/$$case.log 2>&1; then \
+			echo "check-floorplan-correlator: the bad case $$case passed"; exit 1; \
+		fi; \
+		grep '^FAIL' $(correlator_build)/cases/$$case.log | sed "s/^/case $$case: /"; \
+	done
+
+early-correlator: $(correlator_build)/3_place.odb
+	signoff run signoff/correlator.toml --early $< --out $(correlator_build)/signoff_early
