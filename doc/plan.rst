@@ -220,6 +220,114 @@ frame starts only on a rising strobe that is sampled through the ring reset
 too, so a reset that ends in mid-frame cannot turn a data byte into a hop
 count.
 
+Floorplan
+---------
+
+The partitions sit in a 2 x 2 array east of the SRAMs. Data flows from the
+chamber pins on the west edge through the input region between the SRAM
+rows into the west partitions, and across them on met5 into the spine. The
+spine feeds the east partitions and carries the west results east to the
+output region and the LCT pins on the east edge.
+
+The partition outline follows from its synthesized area with scan flops
+(at WINDOW_DEPTH 9) at 48% utilization and 1.2:1, rounded to whole rows and
+sites. The top's dimensions follow from the macros and the planned channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - matcher die
+     - 506.92 x 424.32
+     - synthesized area with scan flops / 0.48, aspect 1.2, 2 rows and 12 sites of margin
+   * - SRAM
+     - 479.78 x 397.50
+     - macro LEF
+   * - west channel
+     - 40
+     - port 0 pins on the macros' west edges
+   * - SRAM row
+     - 479.78 + 60 + 479.78
+     - 60 um between the macros of a row for port 0
+   * - input strip
+     - 100
+     - east of the SRAMs, capture and event registers
+   * - spine
+     - 120.52
+     - stations and the H-tree trunk, rounded to two sites
+   * - output region
+     - 100
+     - LCT format and output registers
+   * - die width
+     - 2395.68
+     - 40 + 1019.56 + 100 + 2 x 506.92 + 120.52 + 100, rounded
+   * - SRAM column
+     - 60 + 397.5 + 152.32 + 397.5 + 60
+     - 60 um edge channels north and south, at least 150 um of input region
+   * - die height
+     - 1071.68
+     - the SRAM column, which is taller than the partition stack
+   * - middle channel
+     - 27.2
+     - ten rows, within the specification's 30 um
+   * - north and south bands
+     - 97.92 each
+     - the die height less the partition stack, shared evenly
+
+The plan's first estimate of the partition, 690 x 575 um for about 15,000
+cells, gave a die of about 2,800 x 1,260 um. The partition came out at
+about two thirds of that cell count, so the die is narrower and lower. The
+SRAM column now sets the height, and the bands above and below the
+partitions are wider than the 30 um first planned. They hold no logic
+except clock taps and the ring node's region at the north end of the
+input strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+   * - u_sram0, chamber 0
+     - 40.48, 612.00
+     - MX
+   * - u_sram1, chamber 1
+     - 40.48, 62.18
+     - R0
+   * - u_sram2, chamber 2
+     - 580.52, 612.00
+     - MX
+   * - u_sram3, chamber 3
+     - 580.52, 62.18
+     - R0
+   * - u_matcher0, north-west
+     - 1161.04, 549.44
+     - MX
+   * - u_matcher1, south-west
+     - 1161.04, 97.92
+     - R0
+   * - u_matcher2, north-east
+     - 1788.48, 549.44
+     - MX
+   * - u_matcher3, south-east
+     - 1788.48, 97.92
+     - R0
+
+Port 1 of each SRAM has dout1, clk1 and addr1[0] on its top edge and the
+other address pins on its right edge. The north row is mirrored, so both
+rows face the input region with their read ports, and port 0 is reached
+from the edge channels. The matcher has its inputs on the west edge, its
+outputs on the east edge and its clock and control pins on the north edge.
+The north row is mirrored, so those pins face the middle channel in both
+rows, where the H-tree reaches them.
+
+Chamber pins sit on the west edge between the SRAM rows, LCT pins on the
+east edge, ring pins on the north edge above the input strip, and the clock,
+reset and scan pins on the south edge with clk_bx at its midpoint. The
+partitions route on met1 to met4, so top signals cross them on met5 only.
+
 Clocking
 --------
 

@@ -58,3 +58,27 @@ run read.
      - 103,928
      - 67cb82e
      - matcher_place_depth9.rst
+   * - correlator place, plan-sized matcher
+     - correlator
+     - placement
+     - -2.161
+     - -253.4
+     - +0.119
+     - not run
+     - not run
+     - 6,152
+     - 120,893
+     - a9ec739 (flow files not yet committed)
+     - correlator_place.rst
+   * - correlator place, real matcher views
+     - correlator
+     - placement
+     - +1.437
+     - 0
+     - +0.052
+     - not run
+     - not run
+     - 6,296
+     - 121,243
+     - 3db3865
+     - correlator_place.rst
