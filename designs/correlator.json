@@ -52,7 +52,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/correlator_model.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "matcher"],
   "platform": "sky130hd",
   "flow": {"config": "flow/correlator/config.mk", "sdc": ["flow/correlator/correlator.sdc"]},
   "goal": null,

@@ -22,6 +22,18 @@ run read.
      - Area (um2)
      - Commit
      - Record
+   * - testbenches and mutants
+     - both
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eb74611
+     - bench_mutants.rst
    * - matcher depth sweep
      - matcher
      - synthesis
