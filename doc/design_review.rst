@@ -178,3 +178,80 @@ Second review
      - A phase error discards all events in flight and zeroes the LCT ports
        until the first event of the new phase reaches them.
      - ``correlator_tb +test=phase``: phase_error_in_flight
+
+Review of the changed plan
+--------------------------
+
+The window depth, the partition's size and the die changed after the trial
+synthesis, and the interface gained the rules that the RTL had to settle.
+The plan was reviewed again, by reading, against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 18
+     - Registers that launch into a partition, clocked from the root, share
+       only the root with the partition's clock. At ff, 5% OCV on the
+       unshared 1.15 ns of trunk and 1.85 ns of top tree gives -0.03 ns of
+       hold slack on all 274 west-partition inputs.
+     - serious
+     - The input region's west-word registers and the spine stations take
+       their clock from their partition's column split buffer (plan,
+       Clocking). Not built yet.
+     - Flat timing in the four partition contexts at ff (first full pass)
+   * - 19
+     - Timed from the clk_bx pin, the chamber inputs need about 2.2 ns of
+       hold delay each at ff, close to the top's whole hold-buffer
+       allowance.
+     - serious
+     - Budgets stay referenced to the mean register arrival. The chip's
+       clock must reach the deserializers balanced to the block's port
+       registers, and the insertion is handed over with the views (plan,
+       Clocking). Still open as an integration agreement.
+     - Own pin-referenced port timing after the clock tree (first full pass)
+   * - 20
+     - The partition had no insertion budget. A 2.89 ns internal tree after
+       2.95 ns of trunk puts the mean arrival at 5.85 ns, past the 4.5 ns
+       cap at the port registers.
+     - serious
+     - The partition's internal insertion is held to about 1.5 ns at ss
+       (plan, Clocking). Not built yet.
+     - Own insertion and skew measurement after the clock trees (first full
+       pass)
+   * - 21
+     - If the ring side confirmed the reset flag before dropping its
+       request, the clk_bx side could clear the flag and accept a stale
+       swap, activating the untrusted bank with ``map_valid`` set.
+     - serious
+     - The RTL already orders it: the confirmation is the flag's synchronised
+       copy, the request falls at the next ring edge, and the clk_bx side
+       accepts only after seeing the confirmation fall again. The
+       specification now states this (interface, Resets).
+     - ``correlator_tb +test=reset_bx``: rst_n_pulse_during_map_write,
+       rst_n_mid_traffic_command_in_flight
+   * - 22
+     - The plan put addr1[7:4] on the SRAM's right edge; the LEF has them on
+       the bottom edge.
+     - minor
+     - Pin sides corrected (plan, Floorplan). The lookup addresses run
+       through the gap of each SRAM row into the edge channel.
+     - Top global route without overflow (first full pass)
+   * - 23
+     - The met5 straps leave 62 free tracks over a partition for the 69
+       wires of each east chamber.
+     - minor
+     - At least seven wires run through the bands or the middle channel
+       (plan, Floorplan).
+     - Top global route without overflow (first full pass)
+   * - 24
+     - Whether a collect sent during a command is refused was left open.
+     - minor
+     - Collect is never refused and changes no status (interface, Register
+       ring). The RTL already did this.
+     - ``correlator_tb +test=ring``: frame_refused_while_command_in_flight

@@ -385,7 +385,8 @@ Status byte. An accepted command sets busy and clears done and error. When
 it finishes, busy falls and done rises. A refused command sets error and
 leaves done and busy as they were, so a refusal during a command shows
 0x06, and 0x05 once that command has finished. A command lost to a reset
-shows error alone. Collect changes nothing. ``ring_rst_n`` clears the
+shows error alone. Collect is never refused, also while a command is in
+flight, and changes nothing. ``ring_rst_n`` clears the
 status.
 
 .. list-table::
@@ -484,6 +485,12 @@ or invented:
 * While the clk_bx side sees ``ring_rst_n`` asserted, or its own reset flag
   is still set, it accepts no request. A request that is already high when
   either reset ends is never executed: the ring side has dropped it.
+* The ring side confirms the reset flag with a copy of the flag itself and
+  drops its request at the next ring_clk edge. The clk_bx side lowers the
+  flag when it sees the confirmation, and accepts a new request only after
+  it has also seen the confirmation fall again, which is at least two
+  ring_clk cycles after the stale request fell. So a request from before
+  the reset can never be accepted after it.
 * A command that the clk_bx side has already accepted when ``ring_rst_n``
   is asserted is still executed. Its status is lost with the ring side's
   state.

@@ -315,10 +315,14 @@ input strip.
      - 1788.48, 97.92
      - R0
 
-Port 1 of each SRAM has dout1, clk1 and addr1[0] on its top edge and the
-other address pins on its right edge. The north row is mirrored, so both
-rows face the input region with their read ports, and port 0 is reached
-from the edge channels. The matcher has its inputs on the west edge, its
+Port 1 of each SRAM has dout1, clk1 and addr1[0] on its top edge,
+addr1[3:1] and csb1 on its right edge, and addr1[7:4], which include the
+bank bit, on its bottom edge near the right corner. The north row is
+mirrored, so both rows face the input region with their read data, and
+port 0 and addr1[7:4] are reached from the edge channels. The lookup
+addresses therefore run around each macro through the 60 um gap of its row
+into the edge channel, up to about 550 um for the outer macros, which
+leaves a wide margin in the cycle. The matcher has its inputs on the west edge, its
 outputs on the east edge and its clock and control pins on the north edge.
 The north row is mirrored, so those pins face the middle channel in both
 rows, where the H-tree reaches them.
@@ -327,6 +331,10 @@ Chamber pins sit on the west edge between the SRAM rows, LCT pins on the
 east edge, ring pins on the north edge above the input strip, and the clock,
 reset and scan pins on the south edge with clk_bx at its midpoint. The
 partitions route on met1 to met4, so top signals cross them on met5 only.
+The top grid's met5 straps (1.6 um every 13.6 um) leave 62 of the 124 met5
+tracks over a partition free, against 69 wires for each east chamber (a
+68-bit half and its strobe). At least seven of them therefore run through
+the bands or the middle channel, which have room for them.
 
 Clocking
 --------
@@ -347,6 +355,28 @@ the insertion delay added to each input and output path. With the
 specification's output delay of 6.2 ns and 375 ps of uncertainty, 5.9 ns
 remain from the pin for insertion, clock-to-output and the output buffer,
 so the insertion at the LCT and chamber port registers is held to 4.5 ns.
+
+That cap sets the partition's own budget. The trunk from the south pin to a
+tap takes about 2.95 ns at ss (the pin driver and nine clkbuf_16 stages),
+and the top's port registers must lie within 500 ps of the mean register
+arrival, so the partition's internal insertion must stay at about 1.5 ns at
+ss. The partition's clock tree is built to that figure.
+
+Every boundary between the top and a partition is a hold check between two
+clock branches. On-chip variation applies to every buffer the two branches
+do not share, so the registers that launch into a partition (the input
+region's west words and the spine stations) take their clock from that
+partition's column split buffer, not from the root. The shared path then
+reaches down to the column, and the unshared part is only the tap and the
+local trees.
+
+The chamber inputs are timed from the mean register arrival, as sign-off
+does. Timed from the clk_bx pin instead, with data that may change right
+after the edge, each of the 149 input bits would need about 2.2 ns of hold
+delay at ff, which is close to the whole 8% hold-buffer allowance of the
+top. The chip's clock distribution must therefore deliver the deserializers'
+clock balanced to this block's port register arrival, and the block's
+insertion delay is handed over with its views for that purpose.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 ``clock_gate`` wrapper, on the anode delay lines, the partition windows and
@@ -381,13 +411,14 @@ Partition budgets
      - 375 ps setup, 50 ps hold, 5% early and late
 
 The top launches each partition input from a register in the input region
-or a spine station. Its clock-to-output at ss (about 0.5 ns with derate)
-and up to 700 um of buffered met5 wire fit in 7.0 ns. That leaves the
+or a spine station. Its clock-to-output at ss (0.63 to 0.70 ns with
+derate) and up to about 1,350 um of buffered wire (from the SRAM read
+registers to the far west partition) fit in 7.0 ns. That leaves the
 partition 12.475 - 7.0 - 0.375 = 5.1 ns for its input buffers and setup.
 On the output side the partition must present its result within
-12.475 - 8.0 = 4.475 ns of the edge, which its result register does with a
-wide margin, and the top has 8.0 - 0.375 = 7.6 ns for the wire to the
-station or the output region.
+12.475 - 8.0 - 0.375 = 4.1 ns of the edge, which its result register does
+with a wide margin, and the top has 8.0 ns less its setup time for the
+wire to the station or the output region.
 
 At ff the clock-to-output of an sdfxtp flop with 5% early derate is 0.17 to
 0.22 ns. A minimum input delay of 0.1 ns and an output hold of 0.15 ns
