@@ -254,4 +254,6 @@ The plan was reviewed again, by reading, against the requirements.
      - minor
      - Collect is never refused and changes no status (interface, Register
        ring). The RTL already did this.
-     - ``correlator_tb +test=ring``: frame_refused_while_command_in_flight
+     - Every ring command of ``correlator_tb``, whose poll collects while
+       the command is still busy; ``+test=ring``:
+       frame_refused_while_command_in_flight
