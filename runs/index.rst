@@ -94,3 +94,15 @@ run read.
      - 121,243
      - 3db3865
      - correlator_place.rst
+   * - correlator H-tree, first build
+     - correlator
+     - clock tree (not routed)
+     - +0.024
+     - 0
+     - -0.182
+     - not run
+     - not run
+     -
+     -
+     - 3db3865 and the scripts of this record
+     - correlator_htree.rst
