@@ -16,9 +16,11 @@ slow_lib := $(lib_dir)/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 .PHONY: help
 help:
-	@echo "matcher:    synth-matcher floorplan-matcher pdn-matcher place-matcher abstract-matcher"
-	@echo "            check-floorplan early-matcher"
+	@echo "matcher:    synth-matcher floorplan-matcher pdn-matcher place-matcher scan-matcher"
+	@echo "            cts-matcher route-matcher gds-matcher abstract-matcher"
+	@echo "            check-floorplan early-matcher scan-shift-matcher hold-buffers-matcher"
 	@echo "correlator: synth-correlator floorplan-correlator pdn-correlator place-correlator"
+	@echo "checks:     fourstate fourstate-netlist"
 	@echo "CI:         ci ci-flow check-floorplan-ci"
 	@echo "sign-off:   signoff"
 
@@ -36,13 +38,18 @@ matcher_rtl := rtl/clock_gate.sv $(sort $(wildcard rtl/matcher*.sv))
 matcher_sdc := flow/matcher/matcher.sdc
 matcher_openroad = BUILD_DIR=$(matcher_build) openroad -threads $(threads) -no_init -exit -log
 
-.PHONY: synth-matcher floorplan-matcher pdn-matcher place-matcher abstract-matcher \
-	check-floorplan early-matcher matcher-force
+.PHONY: synth-matcher floorplan-matcher pdn-matcher place-matcher scan-matcher cts-matcher \
+	route-matcher gds-matcher abstract-matcher check-floorplan early-matcher scan-shift-matcher \
+	hold-buffers-matcher matcher-force
 
 synth-matcher: $(matcher_build)/1_synth.odb
 floorplan-matcher: $(matcher_build)/2_1_floorplan.odb
 pdn-matcher: $(matcher_build)/2_2_pdn.odb
 place-matcher: $(matcher_build)/3_place.odb
+scan-matcher: $(matcher_build)/3_scan.odb
+cts-matcher: $(matcher_build)/4_cts.odb
+route-matcher: $(matcher_build)/6_final.odb
+gds-matcher: $(matcher_build)/6_final.gds
 abstract-matcher: $(matcher_views)/matcher.lef $(matcher_views)/matcher_ss.lib \
 	$(matcher_views)/matcher_tt.lib $(matcher_views)/matcher_ff.lib
 
@@ -54,7 +61,19 @@ matcher_floorplan_inputs := $(matcher_build)/1_synth.v flow/matcher/floorplan.tc
 matcher_pdn_inputs := $(matcher_build)/2_1_floorplan.odb flow/matcher/pdn.tcl
 matcher_place_inputs := $(matcher_build)/2_2_pdn.odb $(matcher_sdc) flow/matcher/place.tcl \
 	flow/common/corners.tcl
-matcher_abstract_inputs := $(matcher_build)/3_place.odb $(matcher_sdc) flow/matcher/abstract.tcl
+matcher_scan_inputs := $(matcher_build)/3_place.odb $(matcher_sdc) flow/matcher/scan.tcl \
+	flow/common/corners.tcl
+matcher_cts_inputs := $(matcher_build)/3_scan.odb $(matcher_sdc) flow/matcher/cts.tcl \
+	flow/common/corners.tcl
+matcher_route_inputs := $(matcher_build)/4_cts.odb $(matcher_sdc) flow/matcher/route.tcl \
+	flow/common/corners.tcl
+matcher_final_inputs := $(matcher_build)/5_route.odb $(matcher_sdc) flow/matcher/final.tcl \
+	flow/common/corners.tcl
+matcher_gds_inputs := $(matcher_build)/6_final.def
+# The views come from the routed database. CI, which stops at placement,
+# takes them from the placed one.
+matcher_abstract_db ?= $(matcher_build)/6_final.odb
+matcher_abstract_inputs := $(matcher_abstract_db) $(matcher_sdc) flow/matcher/abstract.tcl
 
 $(matcher_stamps)/synth: $(matcher_synth_inputs) matcher-force
 	@flow/common/stamp.sh $@ $(matcher_synth_inputs)
@@ -67,6 +86,21 @@ $(matcher_stamps)/pdn: $(matcher_pdn_inputs) matcher-force
 
 $(matcher_stamps)/place: $(matcher_place_inputs) matcher-force
 	@flow/common/stamp.sh $@ $(matcher_place_inputs)
+
+$(matcher_stamps)/scan: $(matcher_scan_inputs) matcher-force
+	@flow/common/stamp.sh $@ $(matcher_scan_inputs)
+
+$(matcher_stamps)/cts: $(matcher_cts_inputs) matcher-force
+	@flow/common/stamp.sh $@ $(matcher_cts_inputs)
+
+$(matcher_stamps)/route: $(matcher_route_inputs) matcher-force
+	@flow/common/stamp.sh $@ $(matcher_route_inputs)
+
+$(matcher_stamps)/final: $(matcher_final_inputs) matcher-force
+	@flow/common/stamp.sh $@ $(matcher_final_inputs)
+
+$(matcher_stamps)/gds: $(matcher_gds_inputs) matcher-force
+	@flow/common/stamp.sh $@ $(matcher_gds_inputs)
 
 $(matcher_stamps)/abstract: $(matcher_abstract_inputs) matcher-force
 	@flow/common/stamp.sh $@ $(matcher_abstract_inputs)
@@ -103,14 +137,51 @@ $(matcher_build)/3_place.odb: $(matcher_stamps)/place
 	@mkdir -p $(matcher_logs) $(matcher_reports)
 	$(matcher_openroad) $(matcher_logs)/3_place.log flow/matcher/place.tcl
 
+# Scan stitching, clock tree and routing
+$(matcher_build)/3_scan.odb: $(matcher_stamps)/scan
+	@mkdir -p $(matcher_logs)
+	$(matcher_openroad) $(matcher_logs)/3_scan.log flow/matcher/scan.tcl
+
+$(matcher_build)/3_scan.v: $(matcher_build)/3_scan.odb
+
+$(matcher_build)/4_cts.odb: $(matcher_stamps)/cts
+	@mkdir -p $(matcher_logs) $(matcher_reports)
+	$(matcher_openroad) $(matcher_logs)/4_cts.log flow/matcher/cts.tcl
+
+$(matcher_build)/5_route.odb: $(matcher_stamps)/route
+	@mkdir -p $(matcher_logs) $(matcher_reports)
+	$(matcher_openroad) $(matcher_logs)/5_route.log flow/matcher/route.tcl
+
+$(matcher_build)/6_final.odb: $(matcher_stamps)/final
+	@mkdir -p $(matcher_logs) $(matcher_reports)
+	$(matcher_openroad) $(matcher_logs)/6_final.log flow/matcher/final.tcl
+
+$(matcher_build)/6_final.def $(matcher_build)/6_final.v $(matcher_build)/6_final.spef: \
+	$(matcher_build)/6_final.odb
+
+# GDS
+# KLayout finds the LEF files of the .lyt relative to the DEF, and a GDS
+# streamed without them loses its vias with a warning only. A run-time copy
+# of the platform's .lyt names them by absolute path.
+sky130hd_platform := $(FLOW_HOME)/platforms/sky130hd
+
+$(matcher_build)/6_final.gds: $(matcher_stamps)/gds
+	@mkdir -p $(matcher_logs)
+	sed -e 's|<lef-files>.*</lef-files>|<lef-files>$(sky130hd_platform)/lef/sky130_fd_sc_hd.tlef</lef-files><lef-files>$(sky130hd_platform)/lef/sky130_fd_sc_hd_merged.lef</lef-files>|' \
+		$(sky130hd_platform)/sky130hd.lyt > $(matcher_build)/klayout.lyt
+	klayout -zz -rd design_name=matcher -rd in_def=$(matcher_build)/6_final.def \
+		-rd in_files="$(sky130hd_platform)/gds/sky130_fd_sc_hd.gds" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(matcher_build)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(matcher_logs)/6_gds.log
+
 # One session per corner, since write_timing_model takes the slow corner's
 # clock-to-output into every view when several corners are loaded.
 $(matcher_views)/matcher.lef $(matcher_views)/matcher_ss.lib $(matcher_views)/matcher_tt.lib \
 		$(matcher_views)/matcher_ff.lib &: $(matcher_stamps)/abstract
 	@mkdir -p $(matcher_logs) $(matcher_views)
-	CORNER=ss $(matcher_openroad) $(matcher_logs)/4_abstract_ss.log flow/matcher/abstract.tcl
-	CORNER=ff $(matcher_openroad) $(matcher_logs)/4_abstract_ff.log flow/matcher/abstract.tcl
-	CORNER=tt $(matcher_openroad) $(matcher_logs)/4_abstract_tt.log flow/matcher/abstract.tcl
+	CORNER=ss ABSTRACT_DB=$(matcher_abstract_db) $(matcher_openroad) $(matcher_logs)/7_abstract_ss.log flow/matcher/abstract.tcl
+	CORNER=ff ABSTRACT_DB=$(matcher_abstract_db) $(matcher_openroad) $(matcher_logs)/7_abstract_ff.log flow/matcher/abstract.tcl
+	CORNER=tt ABSTRACT_DB=$(matcher_abstract_db) $(matcher_openroad) $(matcher_logs)/7_abstract_tt.log flow/matcher/abstract.tcl
 
 # Checks
 # The floorplan check runs on the placed database, and must fail on each bad
@@ -131,12 +202,72 @@ check-floorplan: $(matcher_build)/3_place.odb
 		grep '^FAIL' $(matcher_build)/cases/$$case.log | sed "s/^/case $$case: /"; \
 	done
 
+# The scan shift runs on the final netlist, and must fail on the broken chain
+# of tests/cases.
+matcher_scan_netlist ?= $(matcher_build)/6_final.v
+matcher_scan_db ?= $(matcher_build)/6_final.odb
+
+scan-shift-matcher: $(matcher_scan_netlist) $(matcher_scan_db)
+	scripts/scan_shift.sh $(matcher_scan_netlist) $(matcher_build)/scan_shift
+	@mkdir -p $(matcher_build)/cases
+	SCAN_DB=$(matcher_scan_db) CASE_NETLIST=$(matcher_build)/cases/scan_broken.v \
+		openroad -threads $(threads) -no_init -exit tests/cases/scan_broken.tcl > $(matcher_build)/cases/scan_broken.log 2>&1
+	@if scripts/scan_shift.sh $(matcher_build)/cases/scan_broken.v $(matcher_build)/cases/scan_shift \
+			>> $(matcher_build)/cases/scan_broken.log 2>&1; then \
+		echo "scan-shift-matcher: the broken chain passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(matcher_build)/cases/scan_broken.log | head -3 | sed "s/^/case scan_broken: /"
+
+# Hold buffers after the tree, against their share of the cell area, and a
+# database with too many of them, which must fail.
+hold-buffers-matcher: $(matcher_build)/6_final.odb
+	DB=$< openroad -threads $(threads) -no_init -exit scripts/hold_buffer_area.tcl
+	@mkdir -p $(matcher_build)/cases
+	DB=$< CASE_DB=$(matcher_build)/cases/hold_buffers_over.odb \
+		openroad -threads $(threads) -no_init -exit tests/cases/hold_buffers_over.tcl > $(matcher_build)/cases/hold_buffers_over.log 2>&1
+	@if DB=$(matcher_build)/cases/hold_buffers_over.odb openroad -threads $(threads) -no_init -exit \
+			scripts/hold_buffer_area.tcl >> $(matcher_build)/cases/hold_buffers_over.log 2>&1; then \
+		echo "hold-buffers-matcher: the bad case passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(matcher_build)/cases/hold_buffers_over.log | sed "s/^/case hold_buffers_over: /"
+
 early-matcher: $(matcher_build)/3_place.odb
 	signoff run signoff/matcher.toml --early $< --out $(matcher_build)/signoff_early
 
 # Correlator top level
 # Its stages are in flow/correlator/correlator.mk.
 -include flow/correlator/correlator.mk
+
+# Four-state reset simulation
+# Each bad case removes one reset and must end in a FAIL verdict (status 1),
+# not in a run that could not start (status 2).
+fourstate_cases := matcher:fourstate_window_valid_reset correlator:fourstate_map_valid_reset
+
+.PHONY: fourstate fourstate-netlist
+
+fourstate:
+	scripts/fourstate.sh matcher
+	scripts/fourstate.sh correlator
+	@mkdir -p build/fourstate
+	@for case in $(fourstate_cases); do \
+		level=$${case%%:*}; \
+		name=$${case#*:}; \
+		scripts/fourstate.sh --patch tests/cases/$$name.patch --out build/fourstate/$$name $$level \
+			> build/fourstate/$$name.log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 1 ]; then \
+			cat build/fourstate/$$name.log; \
+			echo "fourstate: the bad case $$name ended with status $$status instead of a FAIL verdict"; \
+			exit 1; \
+		fi; \
+		tail -n 1 build/fourstate/$$name.log | sed "s/^/bad case $$name, as expected: /"; \
+	done
+
+fourstate-netlist: $(matcher_build)/1_synth.v $(correlator_build)/1_synth.v
+	scripts/fourstate.sh --netlist $(matcher_build)/1_synth.v --out build/fourstate/matcher_netlist matcher
+	scripts/fourstate.sh --netlist $(correlator_build)/1_synth.v --out build/fourstate/correlator_netlist correlator
+	scripts/fourstate.sh --netlist $(correlator_build)/1_synth.v --matcher-netlist $(matcher_build)/1_synth.v \
+		--out build/fourstate/netlists correlator
 
 # Continuous integration
 # The matcher runs through placement under build/ci, with its checks.
@@ -146,7 +277,8 @@ ci:
 	bash scripts/ci.sh
 
 ci-flow:
-	$(MAKE) --no-print-directory matcher_build=build/ci/matcher place-matcher abstract-matcher
+	$(MAKE) --no-print-directory matcher_build=build/ci/matcher \
+		matcher_abstract_db=build/ci/matcher/3_place.odb place-matcher abstract-matcher
 	BUILD_DIR=build/ci/matcher openroad -threads $(threads) -no_init -exit \
 		-log build/ci/matcher/logs/check_flow.log flow/matcher/check_flow.tcl
 
@@ -156,7 +288,8 @@ check-floorplan-ci:
 # Sign-off
 # Rebuilds every level from its sources and runs the sign-off command on each.
 signoff:
-	$(MAKE) --no-print-directory abstract-matcher check-floorplan
+	$(MAKE) --no-print-directory abstract-matcher gds-matcher check-floorplan scan-shift-matcher \
+		hold-buffers-matcher
 	$(MAKE) --no-print-directory place-correlator
 	signoff run signoff/matcher.toml --out build/signoff/matcher
 	signoff run signoff/correlator.toml --out build/signoff/correlator

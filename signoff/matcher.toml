@@ -3,7 +3,8 @@ design = "designs/matcher.json"
 
 [files]
 synth = "build/matcher/1_synth.v"
-odb = "build/matcher/3_place.odb"
+odb = "build/matcher/6_final.odb"
+gds = "build/matcher/6_final.gds"
 
 # One SDC serves both modes and reads SIGNOFF_MODE.
 [[mode]]
@@ -29,20 +30,10 @@ against = "mean"
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops replace the plain flops at the floorplan and the chain is stitched after placement, so scan_en must stay low for the netlist to match the RTL"
+reason = "scan flops replace the plain flops at the floorplan and the chain is stitched from scan_in to scan_out after placement, so scan_en must stay low for the netlist to match the RTL"
 
 [[allow]]
 what = "unread_input"
 names = ["event_data[124]", "event_data[125]", "event_data[126]", "event_data[127]", "event_data[128]",
          "event_data[129]", "event_data[130]", "event_data[131]", "event_data[132]", "event_data[133]"]
 reason = "only the low two bits of the BX number enter the LCT word, and the port keeps the whole number so that the top sends the event word unchanged"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan chain is not stitched yet; this entry goes when it is"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan chain is not stitched yet; this entry goes when it is"

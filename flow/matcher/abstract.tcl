@@ -2,7 +2,7 @@
 
 set build $::env(BUILD_DIR)
 set corner $::env(CORNER)
-read_db $build/3_place.odb
+read_db $::env(ABSTRACT_DB)
 
 # One corner per session. With several corners loaded, every view gets the
 # slow corner's clock-to-output, which would hide hold misses at the top.
@@ -11,9 +11,21 @@ set libraries {ss sky130_fd_sc_hd__ss_100C_1v60 tt sky130_fd_sc_hd__tt_025C_1v80
 read_liberty $lib_dir/[dict get $libraries $corner].lib
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
+# A routed database is timed with its tree and extracted parasitics, and the
+# placed one, which CI takes, with ideal clocks and placement estimates.
+# Extraction comes first, so that the SDC's reference register is picked
+# from the extracted clock arrivals.
+set routed [expr {[[[ord::get_db_block] findNet clk_bx] getWire] ne "NULL"}]
+if {$routed} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+}
 set ::timing_views 1
+set ::clock_tree_built $routed
 read_sdc flow/matcher/matcher.sdc
-estimate_parasitics -placement
+if {!$routed} {
+    estimate_parasitics -placement
+}
 
 set views $build/views
 file mkdir $views
