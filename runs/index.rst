@@ -106,3 +106,15 @@ run read.
      -
      - 3db3865 and the scripts of this record
      - correlator_htree.rst
+   * - matcher route and sign-off
+     - matcher
+     - GDS, sign-off
+     - +0.765
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 10,457
+     - 106,511
+     - 136a435
+     - matcher_signoff.rst
