@@ -19,12 +19,21 @@ sdc = ["flow/correlator/correlator.sdc"]
 name = "shift"
 sdc = ["flow/correlator/correlator.sdc"]
 
-# Ports that the specification gives no budget: the reset and the scan
-# ports on the south edge take the chamber budget on clk_bx, ring_rst_n
-# comes with the ring data from the previous node, and the clocks come from
-# the same drivers as the data.
+# Ports that the specification gives no budget: the scan ports on the south
+# edge take the chamber budget on clk_bx, ring_rst_n comes with the ring
+# data from the previous node, and the clocks come from the same drivers as
+# the data. rst_n gets 1 ns less than the chambers, so that after its tree
+# across the die it still reaches the partitions within their 7.0 ns input
+# budget.
 [[timing.port]]
-name = ["rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+name = ["rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 6.2]
@@ -42,6 +51,13 @@ load_ff = 10.0
 name = ["clk_bx", "ring_clk"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
+
+# The SRAMs' Liberty view limits their address and mask pins to 0.04 ns of
+# slew, below anything a kit cell drives. The SDC's 0.75 ns limit holds them
+# instead, and the flow runs on a copy of the view without it.
+[[timing.macro_pin]]
+name = ["u_sram*/u_macro/addr0", "u_sram*/u_macro/addr1", "u_sram*/u_macro/wmask0"]
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins lies below the output slew of every kit cell; its timing tables end at that slew, so the setup and hold figures on these pins are extrapolated and, like every SRAM figure, an estimate"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -64,3 +80,23 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 6.2]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
+
+# Every flop of the top becomes its scan twin at the floorplan, with its scan
+# enable on scan_en and its scan input on its own output until chains 4 to 7
+# are stitched after placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]",
+         "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+stage = "layout"
+reason = "scan flops replace the plain flops of the top at the floorplan, so scan_en must stay low for the netlist to match the RTL, and chains 4 to 7 are rewired when they are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
+reason = "chains 4 to 7 of the top are not stitched yet; this entry goes when they are"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+reason = "chains 4 to 7 of the top are not stitched yet, and the RTL ties their outputs low; this entry goes when they are"

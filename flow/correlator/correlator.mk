@@ -23,7 +23,7 @@ correlator_matcher_lef := $(correlator_matcher_views)/matcher.lef
 correlator_matcher_libs := $(correlator_matcher_views)/matcher_ss.lib $(correlator_matcher_views)/matcher_ff.lib
 
 .PHONY: synth-correlator floorplan-correlator pdn-correlator place-correlator \
-	early-correlator check-floorplan-correlator correlator-force
+	congestion-correlator early-correlator check-floorplan-correlator correlator-force
 
 synth-correlator: $(correlator_build)/1_synth.v
 floorplan-correlator: $(correlator_build)/2_1_floorplan.odb
@@ -95,6 +95,11 @@ $(correlator_build)/2_2_pdn.odb: $(correlator_stamps)/pdn
 $(correlator_build)/3_place.odb: $(correlator_stamps)/place
 	@mkdir -p $(correlator_logs) $(correlator_reports)
 	$(correlator_openroad) $(correlator_logs)/3_place.log flow/correlator/place.tcl
+
+# Global route of the placed top, for its overflow only
+congestion-correlator: $(correlator_build)/3_place.odb
+	@mkdir -p $(correlator_logs) $(correlator_reports)
+	$(correlator_openroad) $(correlator_logs)/3_congestion.log flow/correlator/report_congestion.tcl
 
 # Checks
 # The floorplan check runs on the placed database, and must fail on each bad

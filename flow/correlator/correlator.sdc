@@ -83,12 +83,17 @@ set_output_delay {*}$ring_outside -max 22.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # Reset and scan, south edge
-# rst_n and the scan ports of chains 0 to 6 take the chamber budget on
-# clk_bx, and chain 7 takes it on ring_clk. The scan controls reach both
-# domains, so they carry a delay on each clock.
-set bx_controls [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$bx_outside -max 5.0 $bx_controls
-set_input_delay {*}$bx_outside -min 0.0 $bx_controls
+# rst_n runs on to the reset pins of the partitions, which take their inputs
+# 7.0 ns after the edge. Its tree across the die takes up to 2.8 ns at ss, so
+# it gets 4.0 ns outside instead of the chamber budget. The scan ports of
+# chains 0 to 6 take the chamber budget on clk_bx, and chain 7 takes it on
+# ring_clk. The scan controls reach both domains, so they carry a delay on
+# each clock.
+set_input_delay {*}$bx_outside -max 4.0 [get_ports rst_n]
+set_input_delay {*}$bx_outside -min 0.0 [get_ports rst_n]
+set bx_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$bx_outside -max 5.0 $bx_scan_inputs
+set_input_delay {*}$bx_outside -min 0.0 $bx_scan_inputs
 set_input_delay {*}$ring_outside -max 5.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
 set test_controls [get_ports {scan_en test_mode}]

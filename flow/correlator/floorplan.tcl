@@ -71,38 +71,36 @@ set output_west [expr {$east_column + $matcher_width}]
 set die_width [snap_up [expr {$output_west + 100.0}] $grid_x]
 
 # Rows, south to north
-# The south band, the middle channel and the north band are ten rows each
-# (27.2 um, within the 30 um allowed). The north partitions are mirrored, so
-# their top edge goes on the row grid.
-# The die is as tall as the taller of two stacks: the partitions with their
-# bands, and the SRAM rows with their edge channels and at least 150 um of
-# input region between them. The partitions are centred, so the bands take
-# any difference.
+# The die is as tall as the taller of two stacks. One is the partitions with
+# a middle channel and two bands of ten rows each (27.2 um, within the 30 um
+# allowed). The other is the SRAM rows with their 60 um edge channels, which
+# hold the port 0 pins and addr1[7:4], and 345 um of input region between
+# them. The input cells alone would fit in 150 um, but at that height global
+# routing overflowed about 12,000 times, mostly in wires pushed over the
+# SRAMs, and at 345 um not at all. The partitions are centred, so the bands
+# take any difference. The north partitions are mirrored, so their top edge
+# goes on the row grid, and so do the SRAM edges that face the input region.
 set band [expr {10 * $grid_y}]
+set input_height 345.0
 set partition_stack [expr {2 * $matcher_height + 3 * $band}]
-set sram_stack [expr {2 * (60.0 + $sram_height + $grid_y) + 150.0}]
+set sram_stack [expr {2 * (60.0 + $sram_height + $grid_y) + $input_height}]
 set die_height [snap_up [expr {max($partition_stack, $sram_stack)}] $grid_y]
 set south_row [snap_down [expr {($die_height - 2 * $matcher_height - $band) / 2}] $grid_y]
 set north_top [snap_up [expr {$south_row + 2 * $matcher_height + $band}] $grid_y]
 set north_row [expr {$north_top - $matcher_height}]
 
-# SRAM rows
-# 60 um edge channels north and south hold the port 0 pins and addr1[7:4].
-# The edges that face the input region go on the row grid.
 set south_sram_top [snap_up [expr {60.0 + $sram_height}] $grid_y]
 set south_sram [expr {$south_sram_top - $sram_height}]
 set north_sram [snap_down [expr {$die_height - 60.0 - $sram_height}] $grid_y]
-set input_height [expr {$north_sram - $south_sram_top}]
-if {$input_height < 150.0} {
-    utl::error FLW 1 "the input region between the SRAM rows is only $input_height um high"
-}
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
 source $platform/make_tracks.tcl
-puts [format "die %.2f x %.2f um, partitions %.2f x %.2f um, input region %.2f um high" \
-    $die_width $die_height $matcher_width $matcher_height $input_height]
+puts [format "die %.2f x %.2f um, partitions %.2f x %.2f um" $die_width $die_height $matcher_width $matcher_height]
+puts [format "input region %.2f um high, bands %.2f and %.2f um, middle channel %.2f um" \
+    [expr {$north_sram - $south_sram_top}] $south_row [expr {$die_height - $north_top}] \
+    [expr {$north_row - $south_row - $matcher_height}]]
 
 # Macros
 # Chamber k sits in column k / 2, in the north row for even k, for its
@@ -208,12 +206,28 @@ place_edge_pins [bus scan_out 8] south [expr {$middle + 20.0}] [expr {$middle + 
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2
 
 # Regions
-# Each top unit is fenced into its region as an inclusive group, so its cells
-# stay inside while repair buffers may still go anywhere. The placer takes
-# one box a region, so the input region is split: the units that read the
-# pins and the SRAMs sit between the SRAM rows, and the event words that feed
-# the partitions sit in the strip. A region keeps one row or five sites clear
-# of the macros.
+# Global placement puts each top unit into its region, fenced as a group. It
+# takes one box a region, so the input region is split: the units that read
+# the pins and the SRAMs sit between the SRAM rows, and the event words that
+# feed the partitions sit in the strip. A region keeps one row or five sites
+# clear of the macros. The bands and the middle channel belong to no region,
+# so they stay free for the clock bar, the reset and the scan wiring. The
+# placement stage removes the regions once global placement is done.
+proc cell_area {patterns} {
+    global block
+    set area 0.0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set master [$inst getMaster]
+                set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+                break
+            }
+        }
+    }
+    return $area
+}
+
 proc fence {name patterns box} {
     global block
     lassign $box x1 y1 x2 y2
@@ -222,35 +236,20 @@ proc fence {name patterns box} {
     odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
         [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
     set group [odb::dbGroup_create $region $name]
-    set area 0.0
     foreach inst [$block getInsts] {
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 $group addInst $inst
-                set master [$inst getMaster]
-                set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
                 break
             }
         }
     }
-    set size [expr {($x2 - $x1) * ($y2 - $y1)}]
-    puts [format "region %-14s %5d cells, %8.0f um2 of cells in %8.0f um2 (%.1f%%)" \
-        $name [llength [$group getInsts]] $area $size [expr {100 * $area / $size}]]
     if {[llength [$group getInsts]] == 0} {
         utl::error FLW 2 "region $name has no cells"
     }
-}
-
-proc cell_area {pattern} {
-    global block
-    set area 0.0
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            set master [$inst getMaster]
-            set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        }
-    }
-    return $area
+    set size [expr {($x2 - $x1) * ($y2 - $y1)}]
+    puts [format "region %-14s %5d cells, %5.1f%% of %.0f um2" \
+        $name [llength [$group getInsts]] [expr {100 * [cell_area $patterns] / $size}] $size]
 }
 
 set clear_x [expr {5 * $grid_x / 2}]
@@ -265,14 +264,18 @@ set ring_bottom [expr {$die_height - $ring_height}]
 fence ring_node {u_ring/u_ring_node/*} [list $strip_left $ring_bottom $strip_right $die_height]
 
 # Input region between the SRAM rows: capture, delay lines, lookups,
-# configuration banks, SRAM port 0 sequencing and the lookup read registers
-fence input {u_capture/* u_delay* u_lookup* u_ring/u_config_bank/* u_ring/u_map_access/* u_sram*/lookup_data*} \
+# configuration banks and SRAM port 0 sequencing
+fence input {u_capture/* u_delay* u_lookup* u_ring/u_config_bank/* u_ring/u_map_access/*} \
     [list 0 [expr {$south_sram_top + $clear_y}] $strip_west [expr {$north_sram - $clear_y}]]
 
 # Input strip: event words for the west partitions and the east halves
 fence event_words {u_events/*} [list $strip_left 0 $strip_right $ring_bottom]
 
-# SRAM edge channels: each SRAM's port 0 read register, beside dout0
+# SRAM read registers
+# Each SRAM's read data registers sit beside their own pins, because a read
+# pin drives at most 27.6 fF (one flop and about 100 um of wire): the port 0
+# register in the edge channel beside dout0, the port 1 register in the ten
+# rows of the input region beside dout1.
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $sram_master} {
         continue
@@ -281,12 +284,17 @@ foreach inst [$block getInsts] {
     set bounds [$inst getBBox]
     set left [ord::dbu_to_microns [$bounds xMin]]
     set right [ord::dbu_to_microns [$bounds xMax]]
+    set bottom [ord::dbu_to_microns [$bounds yMin]]
+    set top [ord::dbu_to_microns [$bounds yMax]]
     if {[$inst getOrient] eq "MX"} {
-        set box [list $left [expr {[ord::dbu_to_microns [$bounds yMax]] + $clear_y}] $right $die_height]
+        fence ${unit}_port0 [list $unit/access_read_data*] [list $left [expr {$top + $clear_y}] $right $die_height]
+        fence ${unit}_port1 [list $unit/lookup_data*] \
+            [list $left [expr {$bottom - $clear_y - $band}] $right [expr {$bottom - $clear_y}]]
     } else {
-        set box [list $left 0 $right [expr {[ord::dbu_to_microns [$bounds yMin]] - $clear_y}]]
+        fence ${unit}_port0 [list $unit/access_read_data*] [list $left 0 $right [expr {$bottom - $clear_y}]]
+        fence ${unit}_port1 [list $unit/lookup_data*] \
+            [list $left [expr {$top + $clear_y}] $right [expr {$top + $clear_y + $band}]]
     }
-    fence ${unit}_port0 [list $unit/access_read_data*] $box
 }
 
 # Spine stations, one per partition row

@@ -14,23 +14,45 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 # than the kit's met1.
 set_wire_rc -signal -layers {met3 met4}
 
-# Port buffers and fanout trees
-# Every switching port gets its own buffer next to the pin. The reset and the
-# scan controls, which reach thousands of flops, get their buffer trees before
-# placement, so that the placer spreads them with their loads.
+# Port buffers
+# Every switching port gets its own buffer next to the pin.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design -pre_placement
+
+# The port buffers are pinned beside their pins while the placer runs. Left
+# free, each is pulled towards its loads, which for a chamber bit are a
+# capture flop and eight delay-line entries, and some end up hundreds of
+# microns away in an SRAM gap, with the port net running over the SRAMs.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set offset [ord::microns_to_dbu 2.0]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    set x [expr {min(max([$box xMin], [$die xMin] + $offset), [$die xMax] - $offset - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$die yMin] + $offset), [$die yMax] - $offset - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend port_buffers $buffer
+}
 
 # Global placement
-# The units go to their regions (floorplan.tcl). Every top path runs from
-# register to register or to a partition port within one unit or between
-# neighbouring regions, so wirelength-driven placement serves.
+# The units go to the regions that the floorplan gave them. Every top path
+# runs from register to register or to a partition port within one unit or
+# between neighbouring regions, so wirelength-driven placement serves.
 global_placement -density 0.6 -pad_left 1 -pad_right 1
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus PLACED
+}
 
 # The regions have done their work once the units are placed. The legalizer
 # would keep every repair buffer out of them and shuffle the units inside, so
 # they are removed before repair.
-set block [ord::get_db_block]
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
@@ -42,11 +64,43 @@ foreach region [$block getRegions] {
 }
 
 # Electrical repair and legalization
+# The reset and the scan controls, which reach thousands of flops, get their
+# buffer trees here, once the loads are placed. A tree built before placement
+# groups loads from all over the die under one buffer, and its wires then
+# crowd the channels beside the SRAMs.
 # Nets that pass a macro get buffers on Steiner points over it. Each such
-# buffer is first moved straight out to the nearest edge of the macro, 3 um
-# past it and so clear of the cut rows, and the legalizer then only has to
-# find a site nearby. The moves leave some slews long, so a second repair
-# mends them.
+# buffer is first moved straight out of the macro, 3 um past the edge and so
+# clear of the cut rows, on the side where its nets are shortest, and the
+# legalizer then only has to find a site nearby. The moves leave some slews
+# long, so a second repair mends them. Both keep 10% of margin on slew and
+# load for the routed wires.
+proc net_length {inst x y} {
+    set length 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set xs [list $x]
+        set ys [list $y]
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lassign [[$other getInst] getLocation] other_x other_y
+                lappend xs $other_x
+                lappend ys $other_y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        set length [expr {$length + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    return $length
+}
+
 proc move_off_macros {} {
     set block [ord::get_db_block]
     set clearance [ord::microns_to_dbu 3.0]
@@ -62,21 +116,24 @@ proc move_off_macros {} {
             continue
         }
         set cell [$inst getBBox]
-        set width [expr {[$cell xMax] - [$cell xMin]}]
-        set height [expr {[$cell yMax] - [$cell yMin]}]
+        set x [$cell xMin]
+        set y [$cell yMin]
+        set width [expr {[$cell xMax] - $x}]
+        set height [expr {[$cell yMax] - $y}]
         foreach macro $macros {
-            set left [expr {[$macro xMin] - $clearance - $width}]
-            set right [expr {[$macro xMax] + $clearance}]
-            set bottom [expr {[$macro yMin] - $clearance - $height}]
-            set top [expr {[$macro yMax] + $clearance}]
-            set x [$cell xMin]
-            set y [$cell yMin]
             if {[$cell xMax] <= [$macro xMin] || $x >= [$macro xMax] || [$cell yMax] <= [$macro yMin] || $y >= [$macro yMax]} {
                 continue
             }
-            set exits [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-                [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-            lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
+            set exits [list \
+                [list [expr {[$macro xMin] - $clearance - $width}] $y] \
+                [list [expr {[$macro xMax] + $clearance}] $y] \
+                [list $x [expr {[$macro yMin] - $clearance - $height}]] \
+                [list $x [expr {[$macro yMax] + $clearance}]]]
+            set best {}
+            foreach exit $exits {
+                lappend best [list [net_length $inst {*}$exit] {*}$exit]
+            }
+            lassign [lindex [lsort -integer -index 0 $best] 0] length x y
             $inst setLocation $x $y
             incr moved
             break
@@ -90,7 +147,7 @@ proc move_off_macros {} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach round {1 2} {
     estimate_parasitics -placement
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     move_off_macros
     detailed_placement
 }
