@@ -63,8 +63,9 @@ First review
      - Orientations from the LEF (north row MX, south row R0), 60 um between
        macros of a row, 60 um edge channels north and south, 40 um at the
        west edge.
-     - Top floorplan and placement; global route of the SRAM region without
-       overflow (first full pass); layout picture under runs/
+     - Top floorplan and placement, with a global route of the whole top
+       without overflow (runs/correlator_place.rst); layout picture under
+       runs/
    * - 5
      - A 0.3 ns input minimum at the partition is missed at ff on all 548
        input bits, and padding them at the top would use most of its 8%
@@ -241,14 +242,16 @@ The plan was reviewed again, by reading, against the requirements.
      - minor
      - Pin sides corrected (plan, Floorplan). The lookup addresses run
        through the gap of each SRAM row into the edge channel.
-     - Top global route without overflow (first full pass)
+     - Top global route of the placed top: no overflow
+       (runs/correlator_place.rst); detailed route in the first full pass
    * - 23
      - The met5 straps leave 62 free tracks over a partition for the 69
        wires of each east chamber.
      - minor
      - At least seven wires run through the bands or the middle channel
        (plan, Floorplan).
-     - Top global route without overflow (first full pass)
+     - Top global route of the placed top: no overflow, met5 11.5% used
+       (runs/correlator_place.rst)
    * - 24
      - Whether a collect sent during a command is refused was left open.
      - minor

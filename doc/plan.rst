@@ -264,25 +264,28 @@ sites. The top's dimensions follow from the macros and the planned channels.
      - 2395.68
      - 40 + 1019.56 + 100 + 2 x 506.92 + 120.52 + 100, rounded
    * - SRAM column
-     - 60 + 397.5 + 152.32 + 397.5 + 60
-     - 60 um edge channels north and south, at least 150 um of input region
+     - 62.18 + 397.5 + 348.16 + 397.5 + 62.18
+     - 60 um edge channels north and south, and a 345 um input region (see below)
    * - die height
-     - 1071.68
+     - 1267.52
      - the SRAM column, which is taller than the partition stack
    * - middle channel
      - 27.2
      - ten rows, within the specification's 30 um
    * - north and south bands
-     - 97.92 each
+     - 195.84 each
      - the die height less the partition stack, shared evenly
 
 The plan's first estimate of the partition, 690 x 575 um for about 15,000
 cells, gave a die of about 2,800 x 1,260 um. The partition came out at
-about two thirds of that cell count, so the die is narrower and lower. The
-SRAM column now sets the height, and the bands above and below the
-partitions are wider than the 30 um first planned. They hold no logic
-except clock taps and the ring node's region at the north end of the
-input strip.
+about two thirds of that cell count, so the die is narrower. The input
+region's cells would fit in 150 um between the SRAM rows, but at that
+height the top's global route overflowed about 30,000 times, mostly on
+wires pushed over the SRAMs, so the input region is 345 um high
+(runs/correlator_place.rst). The SRAM column then sets the height, and the
+bands above and below the partitions are wider than the 30 um first
+planned. They hold no logic except clock taps and the ring node's region
+at the north end of the input strip.
 
 .. list-table::
    :header-rows: 1
@@ -291,28 +294,28 @@ input strip.
      - Origin (um)
      - Orientation
    * - u_sram0, chamber 0
-     - 40.48, 612.00
+     - 40.48, 807.84
      - MX
    * - u_sram1, chamber 1
      - 40.48, 62.18
      - R0
    * - u_sram2, chamber 2
-     - 580.52, 612.00
+     - 580.52, 807.84
      - MX
    * - u_sram3, chamber 3
      - 580.52, 62.18
      - R0
    * - u_matcher0, north-west
-     - 1161.04, 549.44
+     - 1161.04, 647.36
      - MX
    * - u_matcher1, south-west
-     - 1161.04, 97.92
+     - 1161.04, 195.84
      - R0
    * - u_matcher2, north-east
-     - 1788.48, 549.44
+     - 1788.48, 647.36
      - MX
    * - u_matcher3, south-east
-     - 1788.48, 97.92
+     - 1788.48, 195.84
      - R0
 
 Port 1 of each SRAM has dout1, clk1 and addr1[0] on its top edge,
@@ -334,7 +337,8 @@ partitions route on met1 to met4, so top signals cross them on met5 only.
 The top grid's met5 straps (1.6 um every 13.6 um) leave 62 of the 124 met5
 tracks over a partition free, against 69 wires for each east chamber (a
 68-bit half and its strobe). At least seven of them therefore run through
-the bands or the middle channel, which have room for them.
+the bands or the middle channel, which have room for them. The grid is fed
+only at the west and east die edges, where the chip grid meets the block.
 
 Clocking
 --------

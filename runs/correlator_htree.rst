@@ -57,5 +57,8 @@ scripts/clock_report.tcl fails on tests/cases/clock_tap_moved.tcl, which
 moves one tap 200 um east and 400 um north (tap spread 395.8 ps), and on a
 database without a clock tree.
 
+The top's floorplan has since grown to a 345 um input region
+(correlator_place.rst, third run); the H-tree has not been rebuilt on it.
+
 Not run: routing, extraction, sign-off. Flat timing with the partitions'
 own trees is not measured.

@@ -4,8 +4,10 @@ Correlator placement
 The top level was first placed against an outline of the matcher at the
 plan's estimate (690.08 x 576.64 um), while the partition was still being
 built, then against the real views of the placed matcher at WINDOW_DEPTH 9
-(506.92 x 424.32 um). Both runs used the project's floorplan, power grid
-and placement stages; the second used the files of commit 3db3865.
+(506.92 x 424.32 um), and finally with a taller input region after a
+global route. All runs used the project's floorplan, power grid and
+placement stages; the second used the files of commit 3db3865, the third
+those of commit 30f8396 with the views of the routed matcher.
 
 First run: a chain of buffers on scan_en
 ----------------------------------------
@@ -86,4 +88,78 @@ runs/correlator_place.png shows the placement: SRAMs on the west edge, the
 input region between them, the four matchers, the stations in the spine and
 the output region at the east edge.
 
-Not run: global route, clock tree, routing, extraction.
+Third run: global route
+-----------------------
+
+A global route of the second run's placement overflowed 30,207 times,
+mostly on wires that the placer had pushed over the SRAMs from the 152 um
+input region. Each change below was judged by a global route of the
+placed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Input region
+     - Overflow
+     - Route time
+   * - second run as placed
+     - 152 um
+     - 30,207
+     - 27 min
+   * - sparser met5 straps (not kept)
+     - 152 um
+     - 29,003
+     - 25 min
+   * - taller input region
+     - 345 um
+     - 19,087
+     - 24 min
+   * - port buffers held at their pins
+     - 152 / 345 um
+     - 26,962 / 5,456
+     - 23 / 14 min
+   * - buffers that land on a macro moved toward their nets, not to the nearest edge
+     - 345 um
+     - 1,473
+     - 10 min
+   * - reset and scan trees built after placement, not before
+     - 345 / 152 um
+     - 0 / 11,861
+     - 0.5 / 16 min
+
+The flow keeps all but the sparser straps. The regions are single boxes,
+since the placer ignores multi-box regions, and they are removed after
+global placement, since the legalizer otherwise kept repair buffers out
+of them and moved unit cells by up to 580 um. The die is now
+2395.68 x 1267.52 um with a 348.16 um input region and 195.84 um bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+   * - placed cells (no macros or taps), cell area
+     - 6,319, 125,320 um2
+   * - setup WNS at ss, flow (scan_en free)
+     - +1.080 ns
+   * - setup at ss with the func mode's case analysis
+     - +1.458 ns
+   * - hold WNS at ff (ideal clock)
+     - -0.443 ns, TNS -46.96 ns
+   * - global route overflow, wire length
+     - 0, 1,442,790 um (met5 11.5% used)
+
+All hold misses run from a matcher's result outputs into the stations and
+the output region. The views of the routed matcher give its clock to
+result_data arc -0.55 ns at ff when the top's clock is ideal, and +0.79 ns
+with propagated clocks, so the figure waits for flat timing after the
+clock trees. Paths between the top's own registers hold by +0.05 ns.
+
+rst_n now gets 4.0 ns outside the block instead of 5.0 ns: at 5.0 ns its
+tree across the die reached the partitions at 7.78 ns, past their 7.0 ns
+input budget. The grid is fed only through met5 pins at the west and east
+die edges.
+
+Not run: detailed route, clock tree in the flow, extraction. The H-tree of
+runs/correlator_htree.rst was built on the second run's floorplan.

@@ -94,6 +94,18 @@ run read.
      - 121,243
      - 3db3865
      - correlator_place.rst
+   * - correlator place and global route, 345 um input region
+     - correlator
+     - global route
+     - +1.080
+     - 0
+     - -0.443
+     - 0
+     - not run
+     - 6,319
+     - 125,320
+     - 30f8396
+     - correlator_place.rst
    * - correlator H-tree, first build
      - correlator
      - clock tree (not routed)
