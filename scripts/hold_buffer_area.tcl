@@ -4,13 +4,14 @@ read_db $::env(DB)
 set limit_pct 8.0
 
 # The resizer names every buffer that hold repair inserts holdN. Taps, fill
-# and decap cells are no logic and count on neither side.
+# and decap cells are no logic and count on neither side, and at the top
+# neither do the SRAMs and partitions.
 set hold_area 0.0
 set hold_count 0
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match *decap* [$master getName]]} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match *decap* [$master getName]]} {
         continue
     }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

@@ -1,14 +1,20 @@
 include = "signoff/correlator.limits.toml"
 design = "designs/correlator.json"
 
+# The top's detailed checks run on a 2.4 x 1.3 mm die with four partitions
+# inside, so every tool gets three times its usual time.
+patience = 3
+
 # CI places the partition in a build folder of its own and gives its views
 # with -D matcher_views=...
 [vars]
 matcher_views = "build/matcher/views"
+matcher_gds = "build/matcher/6_final.gds"
 
 [files]
 synth = "build/correlator/1_synth.v"
-odb = "build/correlator/3_place.odb"
+odb = "build/correlator/6_final.odb"
+gds = "build/correlator/6_final.gds"
 
 # One SDC serves both modes and reads SIGNOFF_MODE.
 [[mode]]
@@ -65,10 +71,12 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 lef = "build/correlator/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # The partition, hardened once and placed four times. Its views come from
-# the placed partition, one Liberty file per corner.
+# the routed partition, one Liberty file per corner, each written in a
+# session of its own.
 [[macro]]
 name = "matcher"
 lef = "$matcher_views/matcher.lef"
+gds = "$matcher_gds"
 lib = { slow = "$matcher_views/matcher_ss.lib", typical = "$matcher_views/matcher_tt.lib", fast = "$matcher_views/matcher_ff.lib" }
 
 # Shift mode keeps the functional budgets of every port; only the clocks

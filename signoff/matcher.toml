@@ -1,10 +1,14 @@
 include = "signoff/matcher.limits.toml"
 design = "designs/matcher.json"
 
+# A trial build elsewhere is judged with -D matcher_build=...
+[vars]
+matcher_build = "build/matcher"
+
 [files]
-synth = "build/matcher/1_synth.v"
-odb = "build/matcher/6_final.odb"
-gds = "build/matcher/6_final.gds"
+synth = "$matcher_build/1_synth.v"
+odb = "$matcher_build/6_final.odb"
+gds = "$matcher_build/6_final.gds"
 
 # One SDC serves both modes and reads SIGNOFF_MODE.
 [[mode]]

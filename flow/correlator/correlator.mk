@@ -19,16 +19,24 @@ correlator_sram_name := sky130_sram_1kbyte_1rw1r_32x256_8
 correlator_sram_kit := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 correlator_sram_lib := $(correlator_build)/views/$(correlator_sram_name).lib
 correlator_sram_lef := $(correlator_build)/views/$(correlator_sram_name).lef
-correlator_matcher_lef := $(correlator_matcher_views)/matcher.lef
+correlator_matcher_lef := $(correlator_build)/views/matcher.lef
 correlator_matcher_libs := $(correlator_matcher_views)/matcher_ss.lib $(correlator_matcher_views)/matcher_ff.lib
+correlator_matcher_clock := $(correlator_matcher_views)/matcher_clock.txt
+correlator_matcher_gds := $(dir $(correlator_matcher_views))6_final.gds
 
-.PHONY: synth-correlator floorplan-correlator pdn-correlator place-correlator \
-	congestion-correlator early-correlator check-floorplan-correlator correlator-force
+.PHONY: synth-correlator floorplan-correlator pdn-correlator place-correlator scan-correlator \
+	htree-correlator cts-correlator route-correlator gds-correlator \
+	congestion-correlator early-correlator check-floorplan-correlator clock-report-correlator correlator-force
 
 synth-correlator: $(correlator_build)/1_synth.v
 floorplan-correlator: $(correlator_build)/2_1_floorplan.odb
 pdn-correlator: $(correlator_build)/2_2_pdn.odb
 place-correlator: $(correlator_build)/3_place.odb
+scan-correlator: $(correlator_build)/3_scan.odb
+htree-correlator: $(correlator_build)/4_1_htree.odb
+cts-correlator: $(correlator_build)/4_cts.odb
+route-correlator: $(correlator_build)/6_final.odb
+gds-correlator: $(correlator_build)/6_final.gds
 
 correlator-force:
 
@@ -38,7 +46,20 @@ correlator_floorplan_inputs := $(correlator_build)/1_synth.v $(correlator_sdc) f
 	flow/correlator/libraries.tcl $(correlator_sram_lef) $(correlator_sram_lib) $(correlator_matcher_lef) $(correlator_matcher_libs)
 correlator_pdn_inputs := $(correlator_build)/2_1_floorplan.odb flow/correlator/pdn.tcl
 correlator_place_inputs := $(correlator_build)/2_2_pdn.odb $(correlator_sdc) flow/correlator/place.tcl \
-	flow/correlator/libraries.tcl flow/correlator/report_timing.tcl $(correlator_sram_lib) $(correlator_matcher_libs)
+	flow/correlator/libraries.tcl flow/correlator/report_timing.tcl flow/correlator/move_off_macros.tcl \
+	$(correlator_sram_lib) $(correlator_matcher_libs)
+correlator_scan_inputs := $(correlator_build)/3_place.odb $(correlator_sdc) flow/correlator/scan.tcl \
+	flow/correlator/libraries.tcl
+correlator_htree_inputs := $(correlator_build)/3_scan.odb $(correlator_sdc) flow/correlator/htree.tcl \
+	flow/correlator/libraries.tcl
+correlator_cts_inputs := $(correlator_build)/4_1_htree.odb $(correlator_sdc) flow/correlator/cts.tcl \
+	flow/correlator/libraries.tcl flow/correlator/move_off_macros.tcl flow/common/report_stage.tcl \
+	$(correlator_matcher_clock)
+correlator_route_inputs := $(correlator_build)/4_cts.odb $(correlator_sdc) flow/correlator/route.tcl \
+	flow/correlator/libraries.tcl flow/common/report_stage.tcl
+correlator_final_inputs := $(correlator_build)/5_route.odb $(correlator_sdc) flow/correlator/final.tcl \
+	flow/correlator/libraries.tcl flow/common/report_stage.tcl
+correlator_gds_inputs := $(correlator_build)/6_final.def $(correlator_matcher_gds)
 
 $(correlator_stamps)/synth: $(correlator_synth_inputs) correlator-force
 	@flow/common/stamp.sh $@ $(correlator_synth_inputs)
@@ -51,6 +72,24 @@ $(correlator_stamps)/pdn: $(correlator_pdn_inputs) correlator-force
 
 $(correlator_stamps)/place: $(correlator_place_inputs) correlator-force
 	@flow/common/stamp.sh $@ $(correlator_place_inputs)
+
+$(correlator_stamps)/scan: $(correlator_scan_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_scan_inputs)
+
+$(correlator_stamps)/htree: $(correlator_htree_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_htree_inputs)
+
+$(correlator_stamps)/cts: $(correlator_cts_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_cts_inputs)
+
+$(correlator_stamps)/route: $(correlator_route_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_route_inputs)
+
+$(correlator_stamps)/final: $(correlator_final_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_final_inputs)
+
+$(correlator_stamps)/gds: $(correlator_gds_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_gds_inputs)
 
 # Run-time copies of the SRAM views
 # The Liberty view limits the address and mask pins to 0.04 ns of slew, which
@@ -66,6 +105,12 @@ $(correlator_sram_lib): $(correlator_sram_kit)/lib/$(correlator_sram_name)_TT_1p
 $(correlator_sram_lef): $(correlator_sram_kit)/lef/$(correlator_sram_name).lef
 	@mkdir -p $(dir $@)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# The partition's abstract gives no antenna gate area either, so the copy
+# gives its inputs the same.
+$(correlator_matcher_lef): $(correlator_matcher_views)/matcher.lef
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT/ { print "    ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
 # Synthesis with ORFS, the matcher as a black box
 # ABC maps against the slow corner, where the clock is specified. The ORFS
@@ -95,6 +140,52 @@ $(correlator_build)/2_2_pdn.odb: $(correlator_stamps)/pdn
 $(correlator_build)/3_place.odb: $(correlator_stamps)/place
 	@mkdir -p $(correlator_logs) $(correlator_reports)
 	$(correlator_openroad) $(correlator_logs)/3_place.log flow/correlator/place.tcl
+
+# Scan chains 4 to 7, the H-tree, the trees below it and routing
+$(correlator_build)/3_scan.odb: $(correlator_stamps)/scan
+	@mkdir -p $(correlator_logs) $(correlator_reports)
+	$(correlator_openroad) $(correlator_logs)/3_scan.log flow/correlator/scan.tcl
+
+$(correlator_build)/3_scan.v: $(correlator_build)/3_scan.odb
+
+$(correlator_build)/4_1_htree.odb: $(correlator_stamps)/htree
+	@mkdir -p $(correlator_logs) $(correlator_reports)
+	$(correlator_openroad) $(correlator_logs)/4_1_htree.log flow/correlator/htree.tcl
+
+$(correlator_build)/4_cts.odb: $(correlator_stamps)/cts
+	@mkdir -p $(correlator_logs) $(correlator_reports)
+	$(correlator_openroad) $(correlator_logs)/4_2_cts.log flow/correlator/cts.tcl
+
+$(correlator_build)/5_route.odb: $(correlator_stamps)/route
+	@mkdir -p $(correlator_logs) $(correlator_reports)
+	$(correlator_openroad) $(correlator_logs)/5_route.log flow/correlator/route.tcl
+
+$(correlator_build)/6_final.odb: $(correlator_stamps)/final
+	@mkdir -p $(correlator_logs) $(correlator_reports)
+	$(correlator_openroad) $(correlator_logs)/6_final.log flow/correlator/final.tcl
+
+$(correlator_build)/6_final.def $(correlator_build)/6_final.v $(correlator_build)/6_final.spef: \
+	$(correlator_build)/6_final.odb
+
+# GDS
+# The partitions' and SRAMs' layouts are merged in by cell name. The .lyt
+# copy names every LEF by absolute path, as for the partition.
+correlator_gds_cells := $(sky130hd_platform)/gds/sky130_fd_sc_hd.gds \
+	$(correlator_sram_kit)/gds/$(correlator_sram_name).gds $(correlator_matcher_gds)
+
+$(correlator_build)/6_final.gds: $(correlator_stamps)/gds
+	@mkdir -p $(correlator_logs)
+	sed -e 's|<lef-files>.*</lef-files>|<lef-files>$(sky130hd_platform)/lef/sky130_fd_sc_hd.tlef</lef-files><lef-files>$(sky130hd_platform)/lef/sky130_fd_sc_hd_merged.lef</lef-files><lef-files>$(abspath $(correlator_sram_lef))</lef-files><lef-files>$(abspath $(correlator_matcher_lef))</lef-files>|' \
+		$(sky130hd_platform)/sky130hd.lyt > $(correlator_build)/klayout.lyt
+	klayout -zz -rd design_name=correlator -rd in_def=$(correlator_build)/6_final.def \
+		-rd in_files="$(correlator_gds_cells)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(correlator_build)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(correlator_logs)/6_gds.log
+
+# Own clock measurement at ss: tap spread, insertion and skew
+clock-report-correlator: $(correlator_build)/4_cts.odb
+	BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) CTS_DB=$< \
+		openroad -threads $(correlator_threads) -no_init -exit scripts/clock_report.tcl
 
 # Global route of the placed top, for its overflow only
 congestion-correlator: $(correlator_build)/3_place.odb

@@ -32,6 +32,14 @@ set_timing_derate -late 1.10 -cell_delay $sram
 # Test controls
 # Sign-off holds them by mode. The flow leaves them free, so that placement
 # and repair see the scan paths as well as the functional ones.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    # Flow only: scan_en and test_mode are held low in functional mode and
+    # switch only in shift mode, where both clocks run at 50 ns and sign-off
+    # times their setup. Against the flow's 12.475 ns clock, repair would
+    # speed up their trees across the die for a period they never run at.
+    # Their hold stays, so that the shift paths get hold repair.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
 if {[info exists ::env(SIGNOFF_MODE)]} {
     if {$mode eq "shift"} {
         # Shift mode: every flop takes its scan input and every clock gate is open.

@@ -12,12 +12,19 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Partition insertion
-# The matcher views come from a placement with an ideal clock, so they carry
-# no insertion of their own. We assume a tree of five clkbuf levels over the
-# partition's 1,602 flops at about 0.25 ns each at ss.
-set matcher_insertion 1.25
-if {[info exists ::env(MATCHER_INSERTION)]} {
-    set matcher_insertion $::env(MATCHER_INSERTION)
+# The partition's views are written from its routed database, with its own
+# tree, and its mean clock arrival at ss is written beside them. The top's
+# registers are balanced to the tap arrival plus that figure.
+set clock_figures [open $::env(MATCHER_VIEWS)/matcher_clock.txt]
+set matcher_insertion ""
+foreach line [split [read $clock_figures] "\n"] {
+    if {[lindex $line 0] eq "insertion_mean_ns"} {
+        set matcher_insertion [lindex $line 1]
+    }
+}
+close $clock_figures
+if {![string is double -strict $matcher_insertion]} {
+    utl::error FLW 20 "no insertion_mean_ns in $::env(MATCHER_VIEWS)/matcher_clock.txt"
 }
 
 # Nets to build
@@ -151,16 +158,26 @@ detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement
 
-# Timing after the tree
-# Port budgets follow the tree, so the SDC is read again.
+# Repair after the tree
+# Port budgets follow the tree, so the SDC is read again. Hold is repaired
+# with 50 ps above the SDC's uncertainty, for the difference between
+# placement parasitics and extraction.
 set ::clock_tree_built 1
 read_sdc flow/correlator/correlator.sdc
 set_propagated_clock [all_clocks]
+source flow/correlator/move_off_macros.tcl
+source flow/common/report_stage.tcl
 estimate_parasitics -placement
+report_stage 4_cts_before_repair
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+move_off_macros
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_cts_electrical.rpt
 write_db $build/4_cts.odb
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3
-report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators

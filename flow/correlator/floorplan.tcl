@@ -5,7 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-read_lef $::env(MATCHER_VIEWS)/matcher.lef
+read_lef $build/views/matcher.lef
 source flow/correlator/libraries.tcl
 read_verilog $build/1_synth.v
 link_design correlator

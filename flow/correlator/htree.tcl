@@ -1,7 +1,7 @@
 # Correlator clock trunk: clk_bx from the south pin to the four partition taps
 
 set build $::env(BUILD_DIR)
-read_db $build/3_place.odb
+read_db $build/3_scan.odb
 source flow/correlator/libraries.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 read_sdc flow/correlator/correlator.sdc
@@ -65,8 +65,11 @@ puts [format "spine at x %.2f, middle channel at y %.2f (%.2f to %.2f), south ba
 # is longer than any leg of the trunk, so the wire's resistance does not set
 # the spacing. The buffer's load does: we keep the trunk slew at ss within
 # trunk_slew, so a buffer drives at most trunk_slew / Rd of capacitance.
+# At 0.15 ns the trunk took nine stages to a tap (2.95 ns at ss). At 0.3 ns
+# each leg needs one buffer, which saves three stages, and the slew at the
+# registers is set by the local trees below the taps and branches anyway.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_slew 0.15
+set trunk_slew 0.3
 set trunk_output [get_lib_pins sky130_fd_sc_hd__ss_100C_1v60/$trunk_cell/X]
 set trunk_input [get_lib_pins sky130_fd_sc_hd__ss_100C_1v60/$trunk_cell/A]
 set drive_resistance [expr {[get_property $trunk_output drive_resistance] * 1e3}]
@@ -189,8 +192,11 @@ proc sink_group {inst side} {
     if {[regexp {^(u_sram\d+)/access_read_data} $name -> unit]} {
         return ${unit}_port0
     }
-    foreach {pattern group} {u_events/* events u_station_north/* station_north u_station_south/* station_south
-            u_output/* output} {
+    foreach {pattern group} {u_events/* events u_station_north/*_half* station_north_words
+            u_station_north/event_strobe* station_north_words u_station_north/second_half_due* station_north_words
+            u_station_north/* station_north_results u_station_south/*_half* station_south_words
+            u_station_south/event_strobe* station_south_words u_station_south/second_half_due* station_south_words
+            u_station_south/* station_south_results u_output/* output} {
         if {[string match $pattern $name]} {
             return $group
         }
@@ -263,12 +269,24 @@ foreach arm {west east} column {0 1} {
 }
 
 # Branches of the top's own trees
-# Each group hangs from its side's point on the trunk: the west groups from
-# the root, the stations from the array centre, the output region from the
-# east arm's end. cts.tcl builds the trees below them.
+# Registers on either side of a partition boundary take their clock from
+# that partition column's split buffer, so that the two clocks of each
+# boundary path share the trunk down to the column and only the tap and the
+# local trees see on-chip variation apart. These are the west words, the
+# stations' halves of the east words, the stations' split of the west
+# results and the output region. The other west groups hang from the root
+# and the rest of the spine from the array centre. cts.tcl builds the trees
+# below the branches.
 set branch_sources [list west $root_net spine $centre_net east [dict get $arm_ends east]]
+set column_sources [list events [dict get $arm_ends west] \
+    station_north_results [dict get $arm_ends west] station_south_results [dict get $arm_ends west] \
+    station_north_words [dict get $arm_ends east] station_south_words [dict get $arm_ends east]]
 dict for {group pins} $groups {
-    set source [dict get $branch_sources [dict get $group_sides $group]]
+    if {[dict exists $column_sources $group]} {
+        set source [dict get $column_sources $group]
+    } else {
+        set source [dict get $branch_sources [dict get $group_sides $group]]
+    }
     foreach iterm [$source getITerms] {
         if {[$iterm isOutputSignal]} {
             lassign [$iterm getAvgXY] found x y

@@ -1,0 +1,54 @@
+# Correlator global and detailed routing
+
+set build $::env(BUILD_DIR)
+read_db $build/4_cts.odb
+source flow/correlator/libraries.tcl
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/common/report_stage.tcl
+set ::clock_tree_built 1
+read_sdc flow/correlator/correlator.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Global route
+# Top signals cross the partitions on met5 only, in long straight runs with
+# few pins, so met5 keeps all its tracks. The layers below keep the kit's
+# 20% for the detailed router, which has no cell crowding to work around
+# outside the input region. global_route stops on any overflow left after
+# its congestion iterations, so detailed routing never starts congested.
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_global_routing_layer_adjustment met1-met4 0.2
+set_global_routing_layer_adjustment met5 0.0
+set reports $build/reports
+file mkdir $reports
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# Repair on global-route parasitics
+# The long top nets come out longer than their placement estimate. Repair
+# keeps 20% of margin on slew and load for the detailed wires, which gives
+# the partition's experience at the top as well.
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+# Antennas
+# The SRAMs' and partitions' pins carry a gate area in their run-time LEF
+# copies, so the nets into them are judged too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+# Detailed route
+detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_2_antennas.rpt
+write_db $build/5_route.odb
