@@ -220,16 +220,21 @@ scan-shift-matcher: $(matcher_scan_netlist) $(matcher_scan_db)
 
 # Hold buffers after the tree, against their share of the cell area, and a
 # database with too many of them, which must fail.
-hold-buffers-matcher: $(matcher_build)/6_final.odb
-	DB=$< openroad -threads $(threads) -no_init -exit scripts/hold_buffer_area.tcl
-	@mkdir -p $(matcher_build)/cases
-	DB=$< CASE_DB=$(matcher_build)/cases/hold_buffers_over.odb \
-		openroad -threads $(threads) -no_init -exit tests/cases/hold_buffers_over.tcl > $(matcher_build)/cases/hold_buffers_over.log 2>&1
-	@if DB=$(matcher_build)/cases/hold_buffers_over.odb openroad -threads $(threads) -no_init -exit \
-			scripts/hold_buffer_area.tcl >> $(matcher_build)/cases/hold_buffers_over.log 2>&1; then \
-		echo "hold-buffers-matcher: the bad case passed"; exit 1; \
+hold_buffer_check = DB=$(1) openroad -threads $(threads) -no_init -exit scripts/hold_buffer_area.tcl
+
+define hold_buffers_recipe
+	$(call hold_buffer_check,$(1))
+	@mkdir -p $(2)/cases
+	DB=$(1) CASE_DB=$(2)/cases/hold_buffers_over.odb \
+		openroad -threads $(threads) -no_init -exit tests/cases/hold_buffers_over.tcl > $(2)/cases/hold_buffers_over.log 2>&1
+	@if $(call hold_buffer_check,$(2)/cases/hold_buffers_over.odb) >> $(2)/cases/hold_buffers_over.log 2>&1; then \
+		echo "hold buffers: the bad case passed"; exit 1; \
 	fi
-	@grep '^FAIL' $(matcher_build)/cases/hold_buffers_over.log | sed "s/^/case hold_buffers_over: /"
+	@grep '^FAIL' $(2)/cases/hold_buffers_over.log | sed "s/^/case hold_buffers_over: /"
+endef
+
+hold-buffers-matcher: $(matcher_build)/6_final.odb
+	$(call hold_buffers_recipe,$<,$(matcher_build))
 
 early-matcher: $(matcher_build)/3_place.odb
 	signoff run signoff/matcher.toml --early $< --out $(matcher_build)/signoff_early
@@ -269,6 +274,17 @@ fourstate-netlist: $(matcher_build)/1_synth.v $(correlator_build)/1_synth.v
 	scripts/fourstate.sh --netlist $(correlator_build)/1_synth.v --matcher-netlist $(matcher_build)/1_synth.v \
 		--out build/fourstate/netlists correlator
 
+# IR drop summed over both levels per rail, from the two sign-off runs, and
+# a top report over its share, which must fail.
+.PHONY: ir-sum
+ir-sum:
+	python3 scripts/ir_sum.py build/signoff/correlator/report.json build/signoff/matcher/report.json
+	@if python3 scripts/ir_sum.py tests/cases/ir_sum_over/correlator.json build/signoff/matcher/report.json \
+			> build/signoff/ir_sum_over.log 2>&1; then \
+		echo "ir-sum: the bad case passed"; exit 1; \
+	fi
+	@grep '^FAIL' build/signoff/ir_sum_over.log | sed "s/^/case ir_sum_over: /"
+
 # Continuous integration
 # The matcher runs through placement under build/ci, with its checks.
 .PHONY: ci ci-flow check-floorplan-ci signoff
@@ -286,10 +302,7 @@ check-floorplan-ci:
 	$(MAKE) --no-print-directory matcher_build=build/ci/matcher check-floorplan
 
 # Sign-off
-# Rebuilds every level from its sources and runs the sign-off command on each.
+# Rebuilds both levels to GDS, runs the sign-off command on each and the
+# project's own checks, and fails if any of them fails.
 signoff:
-	$(MAKE) --no-print-directory abstract-matcher gds-matcher check-floorplan scan-shift-matcher \
-		hold-buffers-matcher
-	$(MAKE) --no-print-directory place-correlator
-	signoff run signoff/matcher.toml --out build/signoff/matcher
-	signoff run signoff/correlator.toml --out build/signoff/correlator
+	bash scripts/signoff_all.sh

@@ -47,7 +47,8 @@
       "+test=reset_bx",
       "+test=reset_ring",
       "+test=phase",
-      "+test=ring"
+      "+test=ring",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

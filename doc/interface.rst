@@ -452,6 +452,13 @@ put into the copy, and the acknowledge is raised. The ring side then takes
 the read data, drops the request, and marks the command done once the
 acknowledge has fallen.
 
+The handshake relies on clk_bx running while the ring is in use. A command
+that the clk_bx side has accepted is executed within a BX, long before the
+ring side can deliver another frame. If clk_bx is stopped after an
+acceptance, and a ``ring_rst_n`` and a new accepted frame both come before
+it runs again, the acknowledge of the older command answers the new one,
+which is then reported done without being executed.
+
 Resets
 ------
 

@@ -90,21 +90,38 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
 
 # Every flop of the top becomes its scan twin at the floorplan, with its scan
-# enable on scan_en and its scan input on its own output until chains 4 to 7
-# are stitched after placement.
+# enable on scan_en, and chains 4 to 7 are stitched after placement.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]",
          "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
 stage = "layout"
-reason = "scan flops replace the plain flops of the top at the floorplan, so scan_en must stay low for the netlist to match the RTL, and chains 4 to 7 are rewired when they are stitched"
+reason = "scan flops replace the plain flops of the top at the floorplan and chains 4 to 7 are stitched from scan_in to scan_out after placement, so scan_en must stay low for the netlist to match the RTL"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
-reason = "chains 4 to 7 of the top are not stitched yet; this entry goes when they are"
+# Clock domain crossings between clk_bx and ring_clk
+# Each single-bit signal enters a two-flop synchroniser. The command words
+# are held by the sending side from before its request or acknowledge rises
+# until the other side has answered, so they are stable whenever the
+# receiving side samples them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_bank.acknowledge", "u_ring.u_config_bank.reset_flag", "u_ring.u_ring_node.request",
+        "u_ring.u_ring_node.u_reset_flag_sync.sync_out"]
+reason = "four-phase request and acknowledge, and the reset flag and its confirmation, each through a two-flop synchroniser"
 
-[[allow]]
-what = "constant_output"
-names = ["scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
-reason = "chains 4 to 7 of the top are not stitched yet, and the RTL ties their outputs low; this entry goes when they are"
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.u_config_bank.bx_active"]
+modes = ["func"]
+reason = "the ring side learns that rst_n is asserted from a registered copy of it, through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ring_node.held_command", "u_ring.u_ring_node.held_address", "u_ring.u_ring_node.held_data"]
+reason = "held by the ring side while its request is high; the clk_bx side copies them only when it accepts the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_bank.result_data"]
+reason = "held by the clk_bx side while its acknowledge is high; the ring side takes it only after the synchronised acknowledge"
+

@@ -26,7 +26,8 @@ correlator_matcher_gds := $(dir $(correlator_matcher_views))6_final.gds
 
 .PHONY: synth-correlator floorplan-correlator pdn-correlator place-correlator scan-correlator \
 	htree-correlator cts-correlator route-correlator gds-correlator \
-	congestion-correlator early-correlator check-floorplan-correlator clock-report-correlator correlator-force
+	congestion-correlator early-correlator check-floorplan-correlator clock-report-correlator \
+	hold-buffers-correlator scan-shift-correlator correlator-force
 
 synth-correlator: $(correlator_build)/1_synth.v
 floorplan-correlator: $(correlator_build)/2_1_floorplan.odb
@@ -49,7 +50,7 @@ correlator_place_inputs := $(correlator_build)/2_2_pdn.odb $(correlator_sdc) flo
 	flow/correlator/libraries.tcl flow/correlator/report_timing.tcl flow/correlator/move_off_macros.tcl \
 	$(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_scan_inputs := $(correlator_build)/3_place.odb $(correlator_sdc) flow/correlator/scan.tcl \
-	flow/correlator/libraries.tcl
+	flow/correlator/libraries.tcl flow/correlator/move_off_macros.tcl $(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_htree_inputs := $(correlator_build)/3_scan.odb $(correlator_sdc) flow/correlator/htree.tcl \
 	flow/correlator/libraries.tcl
 correlator_cts_inputs := $(correlator_build)/4_1_htree.odb $(correlator_sdc) flow/correlator/cts.tcl \
@@ -212,6 +213,28 @@ check-floorplan-correlator: $(correlator_build)/3_place.odb
 		fi; \
 		grep '^FAIL' $(correlator_build)/cases/$$case.log | sed "s/^/case $$case: /"; \
 	done
+
+# The scan shift runs on the final top netlist with the final partition
+# netlist, and must fail on the broken chain of tests/cases.
+correlator_scan_netlist ?= $(correlator_build)/6_final.v
+correlator_scan_db ?= $(correlator_build)/6_final.odb
+correlator_scan_matcher ?= $(dir $(correlator_matcher_views))6_final.v
+
+scan-shift-correlator: $(correlator_scan_netlist) $(correlator_scan_db) $(correlator_scan_matcher)
+	scripts/scan_shift.sh $(correlator_scan_netlist) $(correlator_build)/scan_shift $(correlator_scan_matcher)
+	@mkdir -p $(correlator_build)/cases
+	SCAN_DB=$(correlator_scan_db) CASE_NETLIST=$(correlator_build)/cases/scan_broken_correlator.v \
+		openroad -threads $(correlator_threads) -no_init -exit tests/cases/scan_broken_correlator.tcl \
+		> $(correlator_build)/cases/scan_broken_correlator.log 2>&1
+	@if scripts/scan_shift.sh $(correlator_build)/cases/scan_broken_correlator.v \
+			$(correlator_build)/cases/scan_shift $(correlator_scan_matcher) \
+			>> $(correlator_build)/cases/scan_broken_correlator.log 2>&1; then \
+		echo "scan-shift-correlator: the broken chain passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(correlator_build)/cases/scan_broken_correlator.log | head -3 | sed "s/^/case scan_broken_correlator: /"
+
+hold-buffers-correlator: $(correlator_build)/6_final.odb
+	$(call hold_buffers_recipe,$<,$(correlator_build))
 
 early-correlator: $(correlator_build)/3_place.odb
 	signoff run signoff/correlator.toml --early $< --out $(correlator_build)/signoff_early

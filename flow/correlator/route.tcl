@@ -13,12 +13,16 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Global route
 # Top signals cross the partitions on met5 only, in long straight runs with
-# few pins, so met5 keeps all its tracks. The layers below keep the kit's
-# 20% for the detailed router, which has no cell crowding to work around
-# outside the input region. global_route stops on any overflow left after
-# its congestion iterations, so detailed routing never starts congested.
+# few pins, so met5 keeps all its tracks. met1 keeps the kit's 20% for the
+# cell pins. With 20% on met2 to met4 as well, the strip between the north
+# SRAMs and the west partitions (east halves, west words and the ring node's
+# wires in 100 um) and the edges of the middle channel overflowed in 112
+# gcells. The top uses about 17% of its tracks, so met2 to met4 keep 10%.
+# global_route stops on any overflow left after its congestion iterations,
+# so detailed routing never starts congested.
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1-met4 0.2
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2-met4 0.1
 set_global_routing_layer_adjustment met5 0.0
 set reports $build/reports
 file mkdir $reports

@@ -1,0 +1,38 @@
+# Shared by ci.sh and signoff_all.sh: run a named check, log it, go on after a
+# failure, and sum up at the end.
+
+passed=0
+failed=0
+failures=""
+
+check() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
+    fi
+    tail -n 15 "$log_dir/$name.log"
+}
+
+# signoff prints PARTIAL for a partial run and exits 0 unless something failed
+signoff_check() {
+    local log=$1
+    shift
+    signoff run "$@" | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$log"
+}
+
+summary() {
+    local label=$1
+    echo "$label: failed checks:${failures:- none}"
+    echo "$label: $passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+}

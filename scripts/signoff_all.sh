@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, runs the sign-off command on each and the
+# project's own checks, goes on after a failure and ends with one summary.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_all
+mkdir -p $log_dir
+source scripts/checks.sh
+
+# Partition
+check matcher_layout make abstract-matcher gds-matcher
+check matcher_floorplan make check-floorplan
+check matcher_scan_shift make scan-shift-matcher
+check matcher_hold_buffers make hold-buffers-matcher
+check matcher_signoff signoff_check $log_dir/matcher_signoff.out signoff/matcher.toml --out build/signoff/matcher
+
+# Top
+check correlator_layout make gds-correlator
+check correlator_floorplan make check-floorplan-correlator
+check correlator_scan_shift make scan-shift-correlator
+check correlator_hold_buffers make hold-buffers-correlator
+check correlator_clocks make clock-report-correlator
+check correlator_signoff signoff_check $log_dir/correlator_signoff.out signoff/correlator.toml --out build/signoff/correlator
+
+# Both levels
+check flat_timing make flat-timing
+check ir_sum make ir-sum
+check fourstate make fourstate fourstate-netlist
+
+summary signoff
