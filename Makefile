@@ -274,6 +274,22 @@ fourstate-netlist: $(matcher_build)/1_synth.v $(correlator_build)/1_synth.v
 	scripts/fourstate.sh --netlist $(correlator_build)/1_synth.v --matcher-netlist $(matcher_build)/1_synth.v \
 		--out build/fourstate/netlists correlator
 
+# Flat timing across both levels, from each level's final netlist and SPEF,
+# and a partition SPEF with a loaded input net, which must fail its budget.
+.PHONY: flat-timing
+flat-timing: $(correlator_build)/6_final.v $(correlator_build)/6_final.spef $(matcher_build)/6_final.v \
+		$(matcher_build)/6_final.spef
+	scripts/flat_timing.sh
+	@mkdir -p build/flat_timing/cases
+	tests/cases/flat_timing_input_load.sh $(matcher_build)/6_final.spef build/flat_timing/cases/input_load.spef
+	@if FLAT_MATCHER_SPEF=build/flat_timing/cases/input_load.spef FLAT_OUT=build/flat_timing/cases/input_load \
+			scripts/flat_timing.sh > build/flat_timing/cases/input_load.log 2>&1; then \
+		echo "flat-timing: the bad case input_load passed"; exit 1; \
+	fi
+	@grep -q '^FAIL budget u_matcher. input max' build/flat_timing/cases/input_load.log || \
+		{ echo "flat-timing: the bad case failed without the input budget"; exit 1; }
+	@grep '^FAIL budget' build/flat_timing/cases/input_load.log | sed 's/^/case input_load: /'
+
 # IR drop summed over both levels per rail, from the two sign-off runs, and
 # a top report over its share, which must fail.
 .PHONY: ir-sum

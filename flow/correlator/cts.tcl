@@ -154,6 +154,15 @@ balance sky130_fd_sc_hd__clkdlybuf4s50_1 0.5 1.2
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 balance sky130_fd_sc_hd__clkbuf_2 0.2 0.5
+
+# insert_buffer gives each new stage's net the rule of the net it was cut
+# from. The stages stand in a stack beside their branch buffer, and with
+# the trunk's double spacing the global router overflowed there.
+foreach net [$block getNets] {
+    if {[string match clk_bx_branch_*_delay* [$net getName]]} {
+        $net setNonDefaultRule NULL
+    }
+}
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement

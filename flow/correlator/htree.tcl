@@ -306,11 +306,14 @@ if {[llength [$clock_net getITerms]] != 1} {
 # Non-default rule
 # Double width and spacing on the trunk's layers. OpenROAD has no layer
 # range for single nets, so the router's clock range (met3 to met5, set at
-# placement) still applies.
+# placement) still applies. The root's own net only joins the branch
+# buffers beside it in the south band, where the rule's spacing made the
+# global router overflow, so it has none.
 create_ndr -name clock_trunk -width {li1:met3 *1 met4:met5 *2} -spacing {li1:met3 *1 met4:met5 *2}
 set trunk_count 0
 foreach net [$block getNets] {
-    if {[string match clk_bx_* [$net getName]] && ![string match clk_bx_branch_* [$net getName]]} {
+    set name [$net getName]
+    if {[string match clk_bx_* $name] && ![string match clk_bx_branch_* $name] && $name ne "clk_bx_root"} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk_count
     }
