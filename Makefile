@@ -183,6 +183,11 @@ $(matcher_views)/matcher.lef $(matcher_views)/matcher_ss.lib $(matcher_views)/ma
 	CORNER=ff ABSTRACT_DB=$(matcher_abstract_db) $(matcher_openroad) $(matcher_logs)/7_abstract_ff.log flow/matcher/abstract.tcl
 	CORNER=tt ABSTRACT_DB=$(matcher_abstract_db) $(matcher_openroad) $(matcher_logs)/7_abstract_tt.log flow/matcher/abstract.tcl
 
+# The mean clock arrival of the partition's registers, which the top's
+# trees balance to, is written beside the views from a routed database only.
+$(matcher_views)/matcher_clock.txt: $(matcher_views)/matcher_ss.lib
+	@test -f $@ || { echo "$@ is missing: the views were not written from a routed database"; exit 1; }
+
 # Checks
 # The floorplan check runs on the placed database, and must fail on each bad
 # case under tests/cases.

@@ -399,6 +399,17 @@ registers and chain 7 through the ring_clk registers, so no chain crosses
 clocks. No chain ends on the first stage of a synchroniser. The partition's
 scan ports are declared in its RTL.
 
+The flops become scan flops at the floorplan, and the chains are stitched
+after placement. In the partition one chain runs through all 1,602 flops
+in bands of ten rows. At the top, the clk_bx flops are split by place:
+chain 6 takes the easternmost third (output region, both spine stations
+and most of the input strip), and chains 4 and 5 take the north and south
+halves of the rest of the input region (705, 705 and 704 flops). Chain 7
+takes the 116 ring_clk flops. Each chain starts at its scan_in pin and
+always goes on to the nearest remaining flop, and a synchroniser's second
+stage always follows its first, so a first stage drives nothing but its
+second stage.
+
 Partition budgets
 -----------------
 
@@ -446,3 +457,35 @@ the power of its own sign-off run, from its sustained workload, because
 the partitions hold most of the cells and all of their current flows
 through the top's met5 straps. A top-level IR run without that figure for
 every matcher is not valid.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit 67cb82e. The first complete
+pass through both levels (scan, clock trees, routing, sign-off and the
+project's own checks) called for no RTL change: the bench cases added
+since then found one weakness outside the specified clocking, which the
+interface specification now states, and no fault in the RTL. Coverage and
+mutants of both levels run in CI from here on.
+
+The outlines are fixed with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - matcher die
+     - 506.92
+     - 424.32
+     - 215,096.29
+   * - correlator die
+     - 2395.68
+     - 1267.52
+     - 3,036,572.31
+
+A later change of function goes in as an ECO, with its RTL change as a
+patch under eco/ that make applies to a copy, so that the frozen sources
+keep rebuilding the frozen database.

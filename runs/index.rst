@@ -130,3 +130,15 @@ run read.
      - 106,511
      - 136a435
      - matcher_signoff.rst
+   * - matcher clock tree at the pin, repair at global route, sign-off
+     - matcher
+     - GDS, sign-off (PASS)
+     - +1.413
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 10,313
+     - 104,445
+     - 6d32737 and the flow files of this record
+     - matcher_clock_tree.rst

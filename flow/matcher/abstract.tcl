@@ -14,11 +14,15 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 # A routed database is timed with its tree and extracted parasitics, and the
 # placed one, which CI takes, with ideal clocks and placement estimates.
 # Extraction comes first, so that the SDC's reference register is picked
-# from the extracted clock arrivals.
+# from the extracted clock arrivals. It goes through a SPEF file, because
+# the timer sees only part of the wire capacitance straight after
+# extract_parasitics (a clock net of 0.25 pF read as 0.06 pF).
 set routed [expr {[[[ord::get_db_block] findNet clk_bx] getWire] ne "NULL"}]
 if {$routed} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+    write_spef $build/7_abstract_$corner.spef
+    read_spef $build/7_abstract_$corner.spef
 }
 set ::timing_views 1
 set ::clock_tree_built $routed
@@ -29,6 +33,23 @@ if {!$routed} {
 
 set views $build/views
 file mkdir $views
+
+# Clock arrival for the top
+# The top balances its port registers to the tap arrival plus this insertion.
+# Each register counts at the midpoint of its early and late arrival, as
+# sign-off counts it, and the clock pin has an ideal edge, since the top's
+# tap buffer drives it.
+if {$routed && $corner eq "ss"} {
+    lassign [::clock_arrival::measure clk_bx] name pins means
+    set arrivals {}
+    dict for {pin corners} $pins {
+        lappend arrivals {*}[dict values $corners]
+    }
+    set clock_file [open $views/matcher_clock.txt w]
+    puts $clock_file [format "insertion_mean_ns %.3f" [expr {1e9 * [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    puts $clock_file [format "insertion_max_ns %.3f" [expr {1e9 * [tcl::mathfunc::max {*}$arrivals]}]]
+    close $clock_file
+}
 write_timing_model -library_name matcher_$corner -cell_name matcher $views/matcher_$corner.lib
 
 # The abstract does not depend on the corner, so only the typical session writes it.

@@ -45,6 +45,30 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+
+# Repair on global-route parasitics
+# The repairs at placement and after the tree judge nets by estimated wires,
+# and some routed wires come out longer (a nand3_1 in u_front reached 70 fF
+# against 63). Slew and capacitance are repaired again here with 20% margin
+# for the step from global to detailed wires, then setup and hold. The nets
+# that legalisation moves are routed again incrementally after each repair.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt_repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_repair_electrical.rpt
+report_cell_usage -file $reports/5_1_grt_repair_cells.rpt
 
 # Antennas
 # Diodes are added with a 30% margin on the ratio. A few nets still break
