@@ -647,4 +647,52 @@ foreach partition $partitions {
     }
 }
 
+# Ports timed from the clk_bx pin
+# The chip's serializers time the LCT outputs from the clock at the pin, not
+# from this block's mean register arrival, so the output delay is applied
+# again without a reference pin. The chamber inputs stay referenced to the
+# mean arrival by agreement with the chip's clock distribution, and their
+# setup from the pin is printed for information only. The port registers'
+# insertion is held to the plan's 4.5 ns cap.
+set port_insertion_cap 4.5
+if {$corner eq "ss"} {
+    set lct_ports [get_ports lct*]
+    set_output_delay -clock clk_bx -max 6.2 $lct_ports
+    set end [lindex [find_timing_paths -to $lct_ports -path_delay max -group_path_count 1] 0]
+    if {$end eq ""} {
+        verdict 0 "LCT outputs from the pin: no timed path"
+    } else {
+        verdict [expr {[get_property $end slack] >= 0}] [format "LCT outputs from the pin: setup slack %.3f ns at %s" \
+            [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+        worst_path "LCT outputs from the pin" [list -to $lct_ports] max
+    }
+    set chamber_ports [get_ports chamber*]
+    set port_registers {}
+    foreach end [find_timing_paths -to $lct_ports -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+        lappend port_registers [get_cells -of_objects [get_property $end startpoint]]
+    }
+    foreach end [find_timing_paths -from $chamber_ports -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+        lappend port_registers [get_cells -of_objects [get_property $end endpoint]]
+    }
+    set latest ""
+    foreach pin [get_pins -quiet -of_objects $port_registers -filter "is_clock==1"] {
+        set time [get_property $pin arrival_max_rise]
+        if {$time ne "" && abs($time) < 1e6 && ($latest eq "" || $time > [lindex $latest 0])} {
+            set latest [list $time [get_full_name $pin]]
+        }
+    }
+    if {$latest eq ""} {
+        verdict 0 "port register insertion: no clock arrival at the port registers"
+    } else {
+        verdict [expr {[lindex $latest 0] <= $port_insertion_cap}] [format "port register insertion %.3f ns at %s (cap %.1f ns)" \
+            {*}$latest $port_insertion_cap]
+    }
+    set_input_delay -clock clk_bx -max 5.0 $chamber_ports
+    set end [lindex [find_timing_paths -from $chamber_ports -path_delay max -group_path_count 1] 0]
+    if {$end ne ""} {
+        line [format "note: chamber inputs from the pin, for information: setup slack %.3f ns at %s" \
+            [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+    }
+}
+
 finish
