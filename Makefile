@@ -68,7 +68,7 @@ matcher_cts_inputs := $(matcher_build)/3_scan.odb $(matcher_sdc) flow/matcher/ct
 matcher_route_inputs := $(matcher_build)/4_cts.odb $(matcher_sdc) flow/matcher/route.tcl \
 	flow/common/corners.tcl
 matcher_final_inputs := $(matcher_build)/5_route.odb $(matcher_sdc) flow/matcher/final.tcl \
-	flow/common/corners.tcl
+	flow/common/corners.tcl flow/common/final.tcl flow/common/report_stage.tcl
 matcher_gds_inputs := $(matcher_build)/6_final.def
 # The views come from the routed database. CI, which stops at placement,
 # takes them from the placed one.

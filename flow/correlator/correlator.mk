@@ -59,7 +59,7 @@ correlator_cts_inputs := $(correlator_build)/4_1_htree.odb $(correlator_sdc) flo
 correlator_route_inputs := $(correlator_build)/4_cts.odb $(correlator_sdc) flow/correlator/route.tcl \
 	flow/correlator/libraries.tcl flow/common/report_stage.tcl
 correlator_final_inputs := $(correlator_build)/5_route.odb $(correlator_sdc) flow/correlator/final.tcl \
-	flow/correlator/libraries.tcl flow/common/report_stage.tcl
+	flow/correlator/libraries.tcl flow/common/report_stage.tcl flow/common/final.tcl
 correlator_gds_inputs := $(correlator_build)/6_final.def $(correlator_matcher_gds)
 
 $(correlator_stamps)/synth: $(correlator_synth_inputs) correlator-force

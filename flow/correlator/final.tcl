@@ -8,48 +8,6 @@ source flow/common/report_stage.tcl
 set ::clock_tree_built 1
 read_sdc flow/correlator/correlator.sdc
 set_propagated_clock [all_clocks]
-set reports $build/reports
-
-# Antennas on the detailed wires
-# Nets that still break the ratio once routed in detail get diodes by their
-# wires and are routed again.
-set_routing_layers -signal met1-met5 -clock met3-met5
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set drc_report $reports/5_2_route_drc.rpt
-if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
-    set drc_report $reports/6_1_antenna_route_drc.rpt
-    detailed_route -output_drc $drc_report -verbose 1
-}
-check_antennas -report_file $reports/6_1_antennas.rpt
-global_connect
-
-# Fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-
-# Final views
-# They are written before extraction, which drops the router's patches from
-# the database.
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-write_verilog -include_pwr_gnd $build/6_final_pg.v
-
-# Timing with extracted parasitics
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner ss $build/6_final.spef
-read_spef -corner ff $build/6_final.spef
-report_stage 6_final
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
-
-# Router markers left by detailed routing
-set markers 0
-if {[file exists $drc_report]} {
-    set markers [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
-}
-set summary [open $reports/6_final_summary.rpt a]
-puts $summary "$markers router markers"
-close $summary
+set signal_layers met1-met5
+set clock_layers met3-met5
+source flow/common/final.tcl
