@@ -73,8 +73,8 @@ First review
      - serious
      - Partition input minimum 0.1 ns and outputs held 0.15 ns after the
        edge, so the partition pays its own boundary hold.
-     - Flat timing across both levels in the four contexts at ff, and the
-       hold-buffer area per level (first full pass)
+     - scripts/flat_timing.tcl in the four contexts at ff (input minimum and
+       output hold budgets), and scripts/hold_buffer_area.tcl per level
    * - 6
      - A bank swap at the BX boundary splits one event between two banks.
      - minor
@@ -85,7 +85,8 @@ First review
      - One tap per column cannot give four tap arrivals.
      - minor
      - Four tap buffers, one at each partition's clock pin.
-     - H-tree script and the own tap-spread measurement (first full pass)
+     - flow/correlator/htree.tcl, and the tap spread measured by
+       scripts/clock_report.tcl and scripts/flat_timing.tcl
    * - 8
      - Without the strip section, cathodes at one half-strip in sections 0
        and 1 give identical LCTs.
@@ -138,8 +139,9 @@ Second review
        it.
      - serious
      - The insertion at the port registers is held to 4.5 ns (plan,
-       Clocking). Not built yet: no clock tree exists.
-     - Own pin-referenced port timing after the clock tree (first full pass)
+       Clocking).
+     - scripts/flat_timing.tcl at ss: LCT outputs timed from the clk_bx pin,
+       and the port registers' insertion against the 4.5 ns cap
    * - 13
      - A two-cycle ``rst_n`` pulse between two ring_clk edges is never seen by
        the ring side, so it waits forever or reports done for a write that
@@ -154,9 +156,8 @@ Second review
        partitions' current through the top grid.
      - serious
      - Each matcher counts at the top with the power of its own sign-off
-       run, which is sign-off's rule for a hardened block. Not built yet.
-     - Correlator sign-off ir check, and the own IR sum across both levels
-       (first full pass)
+       run, which is sign-off's rule for a hardened block.
+     - Correlator sign-off ir check, and scripts/ir_sum.py across both levels
    * - 15
      - After ``rst_n`` bank 0 becomes active even when it holds half a map or
        random data, so wrong LCTs leave with valid high.
@@ -204,8 +205,8 @@ The plan was reviewed again, by reading, against the requirements.
      - serious
      - The input region's west-word registers and the spine stations take
        their clock from their partition's column split buffer (plan,
-       Clocking). Not built yet.
-     - Flat timing in the four partition contexts at ff (first full pass)
+       Clocking), as flow/correlator/htree.tcl builds them.
+     - scripts/flat_timing.tcl in the four partition contexts at ff
    * - 19
      - Timed from the clk_bx pin, the chamber inputs need about 2.2 ns of
        hold delay each at ff, close to the top's whole hold-buffer
@@ -215,16 +216,18 @@ The plan was reviewed again, by reading, against the requirements.
        clock must reach the deserializers balanced to the block's port
        registers, and the insertion is handed over with the views (plan,
        Clocking). Still open as an integration agreement.
-     - Own pin-referenced port timing after the clock tree (first full pass)
+     - scripts/flat_timing.tcl prints the chamber inputs' setup from the pin
+       for information; the hold side rests on the agreement
    * - 20
      - The partition had no insertion budget. A 2.89 ns internal tree after
        2.95 ns of trunk puts the mean arrival at 5.85 ns, past the 4.5 ns
        cap at the port registers.
      - serious
      - The partition's internal insertion is held to about 1.5 ns at ss
-       (plan, Clocking). Not built yet.
-     - Own insertion and skew measurement after the clock trees (first full
-       pass)
+       (plan, Clocking). Its tree now starts at the pin
+       (runs/matcher_clock_tree.rst).
+     - scripts/flat_timing.tcl at ss: insertion and skew over every register
+       of both levels, and the port registers' insertion
    * - 21
      - If the ring side confirmed the reset flag before dropping its
        request, the clk_bx side could clear the flag and accept a stale
@@ -243,7 +246,7 @@ The plan was reviewed again, by reading, against the requirements.
      - Pin sides corrected (plan, Floorplan). The lookup addresses run
        through the gap of each SRAM row into the edge channel.
      - Top global route of the placed top: no overflow
-       (runs/correlator_place.rst); detailed route in the first full pass
+       (runs/correlator_place.rst), and its detailed route
    * - 23
      - The met5 straps leave 62 free tracks over a partition for the 69
        wires of each east chamber.

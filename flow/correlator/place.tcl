@@ -45,7 +45,12 @@ foreach bterm [$block getBTerms] {
 # The units go to the regions that the floorplan gave them. Every top path
 # runs from register to register or to a partition port within one unit or
 # between neighbouring regions, so wirelength-driven placement serves.
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+# At a target density of 0.6 the band below the north SRAMs' read pins
+# ended at 85 to 95% in 50 um bins once repair buffers and 621 antenna
+# diodes had joined it, and detailed routing spent over an hour on met1
+# shorts there. The input region is 15% full, so the target is 0.45 and
+# each cell keeps two sites clear on either side.
+global_placement -density 0.45 -pad_left 2 -pad_right 2
 foreach buffer $port_buffers {
     $buffer setPlacementStatus PLACED
 }
