@@ -1,6 +1,7 @@
 # Antenna repair on the detailed wires, fill, final views and extracted
 # timing, shared by both levels. The caller reads the routed database, its
-# libraries and SDC, and sets signal_layers and clock_layers.
+# libraries and SDC, and sets signal_layers, clock_layers and
+# routed_antenna_repair.
 
 set reports $::env(BUILD_DIR)/reports
 set build $::env(BUILD_DIR)
@@ -11,7 +12,7 @@ set build $::env(BUILD_DIR)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set drc_report $reports/5_2_route_drc.rpt
-if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
+if {$routed_antenna_repair && [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
     set drc_report $reports/6_1_antenna_route_drc.rpt
     detailed_route -output_drc $drc_report -verbose 1
 }

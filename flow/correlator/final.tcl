@@ -10,4 +10,10 @@ read_sdc flow/correlator/correlator.sdc
 set_propagated_clock [all_clocks]
 set signal_layers met1-met5
 set clock_layers met3-met5
+
+# At the top, the pass on the detailed wires found 186 nets over the ratio
+# and gave them 769 diodes, and the router then stopped converging at 34
+# markers among them. The top keeps the diodes of its global-route repair
+# only, and its remaining antenna violations stand open.
+set routed_antenna_repair 0
 source flow/common/final.tcl

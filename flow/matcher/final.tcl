@@ -13,4 +13,5 @@ group_path -name outputs -to [all_outputs]
 
 set signal_layers met1-met4
 set clock_layers met3-met4
+set routed_antenna_repair 1
 source flow/common/final.tcl
