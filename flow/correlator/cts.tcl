@@ -139,7 +139,7 @@ proc balance {delay_cell step threshold} {
             set box [[$block findInst $branch] getBBox]
             set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
             insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $branch/A] -location $location \
-                -buffer_name ${branch}_delay -net_name ${branch}_delay
+                -buffer_name ${branch}_delay -net_name ${branch}_stage
             incr stages
             estimate_parasitics -placement
             set later [mean [lmap pin $pins {arrival $pin}]]
@@ -159,7 +159,7 @@ balance sky130_fd_sc_hd__clkbuf_2 0.2 0.5
 # from. The stages stand in a stack beside their branch buffer, and with
 # the trunk's double spacing the global router overflowed there.
 foreach net [$block getNets] {
-    if {[string match clk_bx_branch_*_delay* [$net getName]]} {
+    if {[string match clk_bx_branch_*_stage* [$net getName]]} {
         $net setNonDefaultRule NULL
     }
 }

@@ -92,7 +92,8 @@ foreach layer_name {met4 met5} {
 # A buffer goes on the free site nearest to its point. The legalizer would
 # push trunk buffers in the spine a hundred rows away from free sites, so we
 # pick the site here and fix the buffer on it. Every buffer drives a net of
-# its own name.
+# its own name with _clock appended, since a netlist may not give a cell
+# and a wire the same name.
 proc free_site {master x y} {
     global block
     set width [$master getWidth]
@@ -150,7 +151,7 @@ proc add_buffer {name master_name x y input_net} {
     $inst setLocation $left $bottom
     $inst setPlacementStatus FIRM
     [$inst findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_clock]
     $output_net setSigType CLOCK
     [$inst findITerm X] connect $output_net
     return $output_net
@@ -313,7 +314,7 @@ create_ndr -name clock_trunk -width {li1:met3 *1 met4:met5 *2} -spacing {li1:met
 set trunk_count 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[string match clk_bx_* $name] && ![string match clk_bx_branch_* $name] && $name ne "clk_bx_root"} {
+    if {[string match clk_bx_* $name] && ![string match clk_bx_branch_* $name] && $name ne "clk_bx_root_clock"} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk_count
     }
