@@ -29,13 +29,15 @@ file mkdir $reports
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Repair on global-route parasitics
-# The long top nets come out longer than their placement estimate. Repair
-# keeps 20% of margin on slew and load for the detailed wires, which gives
-# the partition's experience at the top as well.
+# The long top nets come out longer than their placement estimate, and the
+# antenna diodes added below load them further. With 20% of margin on slew
+# and load, sign-off found 261 SRAM din0 pins over the 0.75 ns slew limit
+# (worst 1.21 ns) and two SRAM outputs over their 27.56 fF load, so repair
+# keeps 50%.
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 50 -cap_margin 50
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 detailed_placement
