@@ -1,0 +1,115 @@
+Correlator routed, and its first sign-off runs
+==============================================
+
+The top was taken from synthesis to GDS with the make stages of
+flow/correlator/correlator.mk: placement, scan chains 4 to 7, the H-tree,
+the trees below it balanced to the partition's 1.565 ns (from the routed
+partition's views), routing with repair on global-route parasitics,
+antenna repair, fill and extraction. Three routed builds decided
+something. All ran at four threads on the partition of
+matcher_clock_tree.rst.
+
+Clock tree
+----------
+
+With a trunk slew of 0.3 ns the trunk needs one clkbuf_16 per leg, six
+stages from the pin to a tap instead of nine. At placement estimates the
+taps arrive at 2.136 ns (spread 0.9 ps), the top's 2,122 sinks at 3.578 to
+3.915 ns (mean 3.737 ns, skew 0.337 ns), and the port registers therefore
+well inside the plan's 4.5 ns cap (scripts/clock_report.tcl, second
+build).
+
+Global route
+------------
+
+On the first attempt global routing ran over 200 congestion iterations
+without converging. The congestion report showed two causes. The stacks of
+delay stages that balance the top's branches sat beside the root in the
+south band, and each stage's net had inherited the trunk's double-spacing
+rule from the net it was cut from (insert_buffer copies it). cts.tcl now
+clears that rule on the stage nets, and the root's own net has none. With
+the kit's 20% reserve on met2 to met4, the strip between the north SRAMs
+and the west partitions and the edges of the middle channel still
+overflowed in 112 gcells; the top uses about 17% of its tracks, so met2
+to met4 keep 10%. Global routing then converged in 15 iterations with no
+overflow.
+
+Detailed route
+--------------
+
+The first build, placed at a target density of 0.6, was stopped after
+eleven detailed-routing iterations and two hours, still at 385 violations
+(13,256, 7,551, 6,868, 3,131, 2,361, 2,095, 1,712, 1,365, 938, 493, 385).
+A copy routed for three iterations left a marker report: 5,128 shorts and
+1,736 spacing violations, 4,245 of them on met1, nearly all in a band
+below the north SRAMs' read pins (x 550 to 1050 um, y 750 to 800 um).
+There the cells filled 85 to 95% of each 50 um bin, among them 621 of the
+3,132 antenna diodes of the global-route repair. The input region as a
+whole is 15% full, so flow/correlator/place.tcl now places at a target of
+0.45 with two sites of padding. The second build routed with no violation
+in 28 minutes (10,810 violations after the first pass).
+
+The final stage's antenna pass on the detailed wires then found 186 nets
+over the ratio and added 769 diodes, and the router stalled at 34 markers
+among them for 20 minutes. That pass is now left out at the top, and the
+remaining antenna violations stand open (signoff/pending).
+
+Sign-off of the second build
+----------------------------
+
+``signoff run signoff/correlator.toml`` on the second build (commit
+f8eb30f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack (setup and hold, func and shift, ss, tt, ff)
+     - pass, 36 of 36
+   * - clocks, sdc, constrained, exceptions, corners
+     - pass
+   * - routing
+     - pass, no marker
+   * - placement, grid, macros, size, design, bench, coverage, mutants
+     - pass
+   * - lvs
+     - pass (partitions and SRAMs as black boxes)
+   * - electrical
+     - fail: 261 SRAM din0 pins over the 0.75 ns slew limit at ss (worst
+       1.213 ns), two SRAM outputs over 27.56 fF (worst 39.51 fF)
+   * - antenna
+     - fail: 97 nets, most of them chamber input nets into the capture
+       registers
+   * - parasitics
+     - fail: 31 clock nets without parasitics
+   * - rtl, structure, equiv, crossings, power, ir, gatesim on the final netlist
+     - could not run: Yosys refused the netlist
+
+The last two rows had one cause. The H-tree script named every trunk and
+branch buffer's net after the buffer, and insert_buffer gave each delay
+stage and its net the same number, so 111 cells and wires shared a name.
+The SPEF then lost those 31 nets, and Yosys refused the netlist. Nets now
+end in ``_clock`` and stage nets in ``_stage`` (commit e8da604). The
+electrical misses came from the antenna diodes that joined the nets after
+repair had judged them with 20% of margin; repair at global route now
+keeps 50% (commit e1db737), as was needed on another sky130 top.
+
+Flat timing of the second build (scripts/flat_timing.sh, both levels'
+final netlists and SPEFs, 5% OCV): every group met setup and hold at ss
+and ff in all four partition contexts. At ff the worst hold was +0.047 ns
+from the top into u_matcher2, +0.051 ns inside each partition and +0.074
+ns within the top. At ss the taps read 1.458 ns, insertion 3.069 ns and
+skew 0.503 ns over all 8,522 registers of both levels; the LCT outputs,
+timed from the clk_bx pin, kept 1.586 ns of setup slack, and the port
+registers' insertion was 3.187 ns against the 4.5 ns cap. The script
+failed on the 31 unannotated nets, on the partition input minimum in three
+contexts at ff (worst -0.030 ns against 0.1 ns at u_matcher2/event_data[60])
+and on the output budget of u_matcher1's scan_out at ss (8.121 ns against
+8.0). The budget figures charge the whole boundary net to the top, so they
+are pessimistic by its wire delay, while the flat hold of the same paths
+passes.
+
+The full run took 18.5 minutes, 18 of them in drc and lvs; it passed drc,
+lvs, levels (the partition's own run passed) and the throughput and
+latency goals. Its record check had no row yet for the top.
