@@ -113,3 +113,81 @@ passes.
 The full run took 18.5 minutes, 18 of them in drc and lvs; it passed drc,
 lvs, levels (the partition's own run passed) and the throughput and
 latency goals. Its record check had no row yet for the top.
+
+Third build
+-----------
+
+The third build (commit e1db737) carries the naming fix and repair with
+50% of margin at global route, which inserted 831 buffers in 691 nets (185
+with 20%). Global routing converged in 15 iterations with no overflow,
+detailed routing reached no violation in about 35 minutes, and the flow's
+extracted figures were setup +1.514 ns at ss and hold -0.031 ns at ff (two
+endpoints within the top).
+
+``signoff run signoff/correlator.toml --record`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second build
+     - Third build
+   * - slack, 36 items
+     - pass
+     - pass
+   * - rtl, structure, equiv, crossings, gatesim
+     - could not read the netlist
+     - pass
+   * - parasitics
+     - 31 nets without parasitics
+     - pass
+   * - power
+     - could not run
+     - pass, each partition counted with its own run's 9.198 mW
+   * - ir
+     - could not run
+     - pass: VPWR 0.25%, VGND 0.24% against 2%, fed at the 184 and 188
+       met5 pin shapes on the west and east die edges
+   * - electrical
+     - 261 slews, 2 loads over
+     - 8 slews (worst 1.763 ns into the first buffer of an SRAM clock
+       branch) and 2 SRAM outputs (worst 49.62 fF) over
+   * - antenna
+     - 97 nets
+     - 88 nets
+   * - drc, lvs, levels, goals, routing, clocks, sdc, placement, grid
+     - pass
+     - pass
+
+The run ended SIGNOFF FAIL with 20 checks passed and antenna and
+electrical open. The other failures it listed (rtl, structure, equiv,
+crossings, gatesim, parasitics, power, ir, record) were only the pending
+rows of the second build, under which nothing failed any more; they have
+been removed, and the run was not repeated. Figures of the run, recorded
+in runs/signoff.csv: 11,151 placed cells, 158,992 um2 of cell area,
+utilisation 59.5% of the core with the macros, power 84.66 mW with each
+partition at its own 9.198 mW, setup +1.543 ns and hold +0.055 ns (the
+partitions by their views), clock latency 3.484 ns and skew 0.613 ns over
+the top's own registers. scripts/ir_sum.py over both runs: 0.258% on the
+power rail and 0.250% on the ground rail against 3%. The scan shift
+simulation passed all eight chains on the final netlists (1,602 flops in
+each partition chain, 705, 705, 704 and 116 at the top), and still failed
+on its broken chain.
+
+The margin took the SRAM din0 slews away. The slews left are on the SRAM
+clock branches, which hang from the root in the south band and run about
+1.5 mm to the SRAMs before the first buffer that the tree builder placed;
+the branch buffer belongs beside its sinks. The two SRAM outputs drive
+their read register and the antenna diodes on the same net.
+
+Flat timing of the third build (scripts/flat_timing.sh): every group met
+setup at ss and ff and hold in every partition context; within the top,
+two endpoints missed hold at ff by up to 0.031 ns, which sign-off's own
+hold (timing the partitions by their views) does not see. At ss the taps
+read 2.012 to 2.050 ns (spread 38.0 ps), insertion was 3.682 ns and skew 0.436 ns
+over all 8,522 registers; the LCT outputs timed from the pin kept 1.076 ns
+of setup slack and the port registers' insertion was 3.718 ns against the
+4.5 ns cap. The budget misses were the scan_out output of every partition
+at ss (worst 8.697 ns against 8.0 in u_matcher1, a test path that only
+shift mode at 50 ns uses) and the input minimum of u_matcher2 at ff (0.042
+ns against 0.1). Top hold buffers: 15 cells, 0.09% of the cell area.

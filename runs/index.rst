@@ -142,3 +142,39 @@ run read.
      - 104,445
      - 6d32737 and the flow files of this record
      - matcher_clock_tree.rst
+   * - correlator first routed build, density 0.6
+     - correlator
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - 385 after 11 iterations
+     - 6,322
+     - 125,414
+     - 6d32737
+     - correlator_route.rst
+   * - correlator second routed build, density 0.45
+     - correlator
+     - GDS, sign-off (FAIL)
+     - +1.611
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 6,387
+     - 125,923
+     - f8eb30f
+     - correlator_route.rst
+   * - correlator third routed build, names and 50% margin
+     - correlator
+     - GDS, sign-off (FAIL)
+     - +1.514
+     - 0
+     - -0.031 (flow), met at sign-off
+     - 0
+     - 0
+     - 11,151
+     - 158,992
+     - e1db737
+     - correlator_route.rst

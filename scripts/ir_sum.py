@@ -18,6 +18,9 @@ def level_drops(path):
         raise ValueError(f"{path}: the ir check did not run")
     drops = {}
     for item in check["items"]:
+        # Sign-off's own bookkeeping of the pending list, not a drop
+        if item["name"].startswith("pending/"):
+            continue
         net = item["name"].removeprefix("drop/")
         match = re.match(r"([0-9.eE+-]+) %", item["text"])
         if net not in RAILS or not match:
