@@ -360,11 +360,15 @@ specification's output delay of 6.2 ns and 375 ps of uncertainty, 5.9 ns
 remain from the pin for insertion, clock-to-output and the output buffer,
 so the insertion at the LCT and chamber port registers is held to 4.5 ns.
 
-That cap sets the partition's own budget. The trunk from the south pin to a
-tap takes about 2.95 ns at ss (the pin driver and nine clkbuf_16 stages),
-and the top's port registers must lie within 500 ps of the mean register
-arrival, so the partition's internal insertion must stay at about 1.5 ns at
-ss. The partition's clock tree is built to that figure.
+That cap sets the partition's own budget. The trunk was first planned at
+about 2.95 ns from the south pin to a tap at ss (the pin driver and nine
+clkbuf_16 stages), and the top's port registers must lie within 500 ps of
+the mean register arrival, so the partition's internal insertion must stay
+at about 1.5 ns at ss. The partition's tree starts at its pin and reaches
+its registers 1.565 ns after it on average. The trunk, built with a 0.3 ns
+slew, needs one clkbuf_16 per leg, six stages in all, and reaches the taps
+at about 2.0 to 2.1 ns, so the top's registers are balanced to about 3.7
+ns and the port registers stay under 3.8 ns (runs/correlator_route.rst).
 
 Every boundary between the top and a partition is a hold check between two
 clock branches. On-chip variation applies to every buffer the two branches
