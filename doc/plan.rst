@@ -386,6 +386,14 @@ top. The chip's clock distribution must therefore deliver the deserializers'
 clock balanced to this block's port register arrival, and the block's
 insertion delay is handed over with its views for that purpose.
 
+The branches of the SRAMs, the clock gates and the rest of the input region
+start beside the root in the south band, where their balancing delay stages
+sit, and the north SRAMs' branches run up to 2 mm from there. On the routed
+database the ECO stage (flow/correlator/eco.tcl) gives each branch that
+comes within 80% of the slew limit a clkbuf_8 every 600 um, and takes as
+much delay out of its balancing stages as the repeaters added, so that its
+registers keep their arrival (runs/correlator_eco.rst).
+
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 ``clock_gate`` wrapper, on the anode delay lines, the partition windows and
 the configuration banks. Their enable is forced on while ``rst_n`` is low,
@@ -438,6 +446,13 @@ On the output side the partition must present its result within
 12.475 - 8.0 - 0.375 = 4.1 ns of the edge, which its result register does
 with a wide margin, and the top has 8.0 ns less its setup time for the
 wire to the station or the output region.
+
+The same 8.0 ns holds for each partition's scan_out. The top gives its
+scan_out ports 6.2 ns outside, as it does the LCT ports, so the wire from a
+partition's scan_out down to its south-edge port has only 1.8 ns at ss.
+Global-route repair sees the top's own timing met and leaves that wire on
+a detour round the partitions, so the ECO stage puts buf_12 repeaters on
+it that cross the partitions on met5.
 
 At ff the clock-to-output of an sdfxtp flop with 5% early derate is 0.17 to
 0.22 ns. A minimum input delay of 0.1 ns and an output hold of 0.15 ns

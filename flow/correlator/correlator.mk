@@ -25,7 +25,7 @@ correlator_matcher_clock := $(correlator_matcher_views)/matcher_clock.txt
 correlator_matcher_gds := $(dir $(correlator_matcher_views))6_final.gds
 
 .PHONY: synth-correlator floorplan-correlator pdn-correlator place-correlator scan-correlator \
-	htree-correlator cts-correlator route-correlator gds-correlator \
+	htree-correlator cts-correlator route-correlator eco-correlator final-correlator gds-correlator \
 	congestion-correlator early-correlator check-floorplan-correlator clock-report-correlator \
 	hold-buffers-correlator scan-shift-correlator correlator-force
 
@@ -36,7 +36,9 @@ place-correlator: $(correlator_build)/3_place.odb
 scan-correlator: $(correlator_build)/3_scan.odb
 htree-correlator: $(correlator_build)/4_1_htree.odb
 cts-correlator: $(correlator_build)/4_cts.odb
-route-correlator: $(correlator_build)/6_final.odb
+route-correlator: $(correlator_build)/5_route.odb
+eco-correlator: $(correlator_build)/5_3_eco.odb
+final-correlator: $(correlator_build)/6_final.odb
 gds-correlator: $(correlator_build)/6_final.gds
 
 correlator-force:
@@ -58,7 +60,9 @@ correlator_cts_inputs := $(correlator_build)/4_1_htree.odb $(correlator_sdc) flo
 	$(correlator_matcher_clock)
 correlator_route_inputs := $(correlator_build)/4_cts.odb $(correlator_sdc) flow/correlator/route.tcl \
 	flow/correlator/libraries.tcl flow/common/report_stage.tcl
-correlator_final_inputs := $(correlator_build)/5_route.odb $(correlator_sdc) flow/correlator/final.tcl \
+correlator_eco_inputs := $(correlator_build)/5_route.odb $(correlator_sdc) flow/correlator/eco.tcl \
+	flow/correlator/extract.tcl flow/correlator/libraries.tcl flow/common/report_stage.tcl
+correlator_final_inputs := $(correlator_build)/5_3_eco.odb $(correlator_sdc) flow/correlator/final.tcl \
 	flow/correlator/libraries.tcl flow/common/report_stage.tcl flow/common/final.tcl
 correlator_gds_inputs := $(correlator_build)/6_final.def $(correlator_matcher_gds)
 
@@ -85,6 +89,9 @@ $(correlator_stamps)/cts: $(correlator_cts_inputs) correlator-force
 
 $(correlator_stamps)/route: $(correlator_route_inputs) correlator-force
 	@flow/common/stamp.sh $@ $(correlator_route_inputs)
+
+$(correlator_stamps)/eco: $(correlator_eco_inputs) correlator-force
+	@flow/common/stamp.sh $@ $(correlator_eco_inputs)
 
 $(correlator_stamps)/final: $(correlator_final_inputs) correlator-force
 	@flow/common/stamp.sh $@ $(correlator_final_inputs)
@@ -160,6 +167,11 @@ $(correlator_build)/4_cts.odb: $(correlator_stamps)/cts
 $(correlator_build)/5_route.odb: $(correlator_stamps)/route
 	@mkdir -p $(correlator_logs) $(correlator_reports)
 	$(correlator_openroad) $(correlator_logs)/5_route.log flow/correlator/route.tcl
+
+# ECO on the routed database, then fill and the final views
+$(correlator_build)/5_3_eco.odb: $(correlator_stamps)/eco
+	@mkdir -p $(correlator_logs) $(correlator_reports)
+	$(correlator_openroad) $(correlator_logs)/5_3_eco.log flow/correlator/eco.tcl
 
 $(correlator_build)/6_final.odb: $(correlator_stamps)/final
 	@mkdir -p $(correlator_logs) $(correlator_reports)

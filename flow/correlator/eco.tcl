@@ -1,0 +1,703 @@
+# Correlator ECO on the routed database: clock repeaters and buffers at
+# pins for what sign-off finds left after routing
+
+set build $::env(BUILD_DIR)
+read_db $build/5_route.odb
+source flow/correlator/libraries.tcl
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/common/report_stage.tcl
+set ::clock_tree_built 1
+read_sdc flow/correlator/correlator.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set_routing_layers -signal met1-met5 -clock met3-met5
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Parasitics
+# Sign-off extracts each corner with the kit's own rules (maximum at ss,
+# minimum at ff), which gave SRAM clock pins a third more slew than the
+# flow's nominal extraction. The ECO judges its edits on the same rules,
+# extracted in a session of its own (extract.tcl).
+proc extract_corners {} {
+    global build
+    write_db $build/5_3_eco_extract.odb
+    exec env EXTRACT_DB=$build/5_3_eco_extract.odb EXTRACT_PREFIX=$build/5_3_eco \
+        openroad -threads 4 -no_init -exit flow/correlator/extract.tcl > $build/logs/5_3_eco_extract.log 2>@1
+    file delete $build/5_3_eco_extract.odb
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/5_3_eco_$corner.spef
+    }
+}
+
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Macro outlines, widened by the keep-out that repeaters must respect
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[microns [$box xMin]] - 5}] [expr {[microns [$box yMin]] - 5}] \
+            [expr {[microns [$box xMax]] + 5}] [expr {[microns [$box yMax]] + 5}]]
+    }
+}
+
+proc over_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Shortest path clear of the macros
+# A breadth-first search on a grid of grid_step um over the die, with the
+# macros' widened outlines blocked. The ends themselves may lie in a keep-out.
+set grid_step 10.0
+set die [$block getDieArea]
+set grid_columns [expr {int([microns [$die xMax]] / $grid_step) + 1}]
+set grid_rows [expr {int([microns [$die yMax]] / $grid_step) + 1}]
+proc clear_path {x1 y1 x2 y2} {
+    global grid_step grid_columns grid_rows
+    set start [expr {int($x1 / $grid_step) + int($y1 / $grid_step) * $grid_columns}]
+    set goal [expr {int($x2 / $grid_step) + int($y2 / $grid_step) * $grid_columns}]
+    set previous [lrepeat [expr {$grid_columns * $grid_rows}] -1]
+    lset previous $start $start
+    set queue [list $start]
+    set head 0
+    while {$head < [llength $queue]} {
+        set cell [lindex $queue $head]
+        incr head
+        if {$cell == $goal} {
+            break
+        }
+        set column [expr {$cell % $grid_columns}]
+        set row [expr {$cell / $grid_columns}]
+        foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+            set c [expr {$column + $dc}]
+            set r [expr {$row + $dr}]
+            if {$c < 0 || $r < 0 || $c >= $grid_columns || $r >= $grid_rows} {
+                continue
+            }
+            set next [expr {$c + $r * $grid_columns}]
+            if {[lindex $previous $next] >= 0} {
+                continue
+            }
+            if {$next != $goal && [over_macro [expr {($c + 0.5) * $grid_step}] [expr {($r + 0.5) * $grid_step}]]} {
+                continue
+            }
+            lset previous $next $cell
+            lappend queue $next
+        }
+    }
+    if {[lindex $previous $goal] < 0} {
+        utl::error FLW 41 "no path clear of the macros from $x1 $y1 to $x2 $y2"
+    }
+    set path {}
+    for {set cell $goal} {$cell != $start} {set cell [lindex $previous $cell]} {
+        lappend path [list [expr {($cell % $grid_columns + 0.5) * $grid_step}] [expr {($cell / $grid_columns + 0.5) * $grid_step}]]
+    }
+    lappend path [list $x1 $y1]
+    return [lreverse $path]
+}
+
+# A point just outside the macro edge that holds a pin
+proc beside_pin {iterm} {
+    lassign [pin_xy $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set gaps [list [expr {$x - [microns [$box xMin]]}] [expr {[microns [$box xMax]] - $x}] \
+        [expr {$y - [microns [$box yMin]]}] [expr {[microns [$box yMax]] - $y}]]
+    set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $side {
+        0 { return [list [expr {[microns [$box xMin]] - 4}] $y] }
+        1 { return [list [expr {[microns [$box xMax]] + 4}] $y] }
+        2 { return [list $x [expr {[microns [$box yMin]] - 4}]] }
+        3 { return [list $x [expr {[microns [$box yMax]] + 4}]] }
+    }
+}
+
+# Edits
+# Each edit is an insert_buffer at a chosen point. insert_buffer appends a
+# number to the cell and net names that it is given. Before a round, every
+# cell's place and every net's pins are noted, so that afterwards the nets
+# whose pins changed or moved, whatever made the change, lose their wires.
+proc add_buffer {kind cell net_name loads x y} {
+    global block
+    insert_buffer -buffer_cell $cell -net $net_name -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_$kind -net_name eco_${kind}_net
+    return [[driver_of [[sta::sta_to_db_pin [sta::find_pin [lindex $loads 0]]] getNet]] getInst]
+}
+
+# A one-input buffer taken out by hand: its loads move to its input net.
+# remove_buffers took out more buffers than it was given here, and stopped
+# global routing (GRT-0703).
+proc bypass_buffer {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach net [list $input_net $output_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+proc inst_place {inst} {
+    return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc snapshot {} {
+    global block before_insts before_nets
+    set before_insts {}
+    set before_nets {}
+    foreach inst [$block getInsts] {
+        dict set before_insts [$inst getName] [inst_place $inst]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set before_nets [$net getName] [net_pins $net]
+        }
+    }
+}
+
+# Route the edits
+# The cells that the round left as they were are locked while the new and
+# resized ones are legalised, so that only those move.
+proc route_edits {round} {
+    global block reports before_insts before_nets
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [inst_place $inst]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [inst_place $inst]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set changed [$net getName] $net
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net])} {
+            dict set changed $name $net
+        }
+    }
+    foreach net [dict values $changed] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO round $round: [dict size $changed] nets routed again"
+    global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_$round.rpt
+    set ::last_drc_report $reports/5_3_eco_drc_$round.rpt
+    detailed_route -output_drc $::last_drc_report -verbose 1
+}
+
+# Pins over the slew and load limits, with their iterms
+# Each line of the violator report is read, and a line that does not parse
+# stops the stage.
+proc limit_violators {slew_limit} {
+    global reports
+    set file $reports/5_3_eco_limits.rpt
+    set_max_transition $slew_limit [current_design]
+    report_check_types -max_slew -max_capacitance -violators -scenes ss > $file
+    set pins {}
+    set section ""
+    foreach line [split [read [open $file]] \n] {
+        if {[regexp {^max (slew|capacitance)} $line -> section]} {
+            continue
+        }
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> pin]} {
+            set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+            if {![catch {$iterm getInst}]} {
+                dict set pins $pin [list $section $iterm]
+            }
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 40 "unread line in $file: $line"
+        }
+    }
+    set_max_transition 0.75 [current_design]
+    return $pins
+}
+
+# Antenna violations as a list of {net pin ratio required_ratio}
+proc antenna_violations {round} {
+    global reports
+    set file $reports/5_3_eco_antennas_$round.rpt
+    set count [check_antennas -report_file $file]
+    set found {}
+    set nets {}
+    set net ""
+    set pin ""
+    foreach line [split [read [open $file]] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            continue
+        }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {[regexp {area ratio:\s+([\d.]+)} $line -> ratio]} {
+            continue
+        }
+        if {[regexp {Required ratio:\s+([\d.]+) .*\(VIOLATED\)} $line -> required]} {
+            lappend found [list $net $pin $ratio $required]
+            dict set nets $net 1
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 42 "unread line in $file: $line"
+        }
+    }
+    if {[dict size $nets] != $count} {
+        utl::error FLW 43 "check_antennas counted $count nets, $file names [dict size $nets]"
+    }
+    puts "ECO round $round: $count nets over the antenna ratio"
+    return $found
+}
+
+# Antennas
+# A gate with no diffusion on the breaking layer gets a diode beside it,
+# which raises its limit from 400 to about 2,770. A gate whose limit is
+# already raised by a diode or a driver can only be helped by more gate
+# area, since the ratio of a long met3 to met5 wire reaches past the diode
+# curve's last point (11,600). The wire's far end then goes into a buf_8
+# (0.74 um2 of gate) beside the gate, and the old gate moves onto a short
+# net. The SRAMs' and partitions' inputs, at 0.06 um2, always take such a
+# buffer. Clock nets take diodes only, as many as their ratio needs, since
+# a buffer would move the clock. The diodes are placed here and legalised
+# with everything else locked: the 101 diodes that repair_antennas placed
+# moved their neighbours and left the router 3,493 markers to clear.
+set antenna_cell sky130_fd_sc_hd__buf_8
+set diode_cell sky130_fd_sc_hd__diode_2
+set diode_count 0
+proc add_diode {iterm count} {
+    global block diode_cell diode_count
+    lassign [pin_xy $iterm] x y
+    for {set copy 0} {$copy < $count} {incr copy} {
+        incr diode_count
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] eco_diode_$diode_count]
+        $diode setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [$iterm getNet]
+    }
+}
+
+proc fix_antennas {violations} {
+    global antenna_cell
+    set buffers 0
+    set diodes 0
+    set done {}
+    foreach violation $violations {
+        lassign $violation net_name pin ratio required
+        if {[dict exists $done $pin]} {
+            continue
+        }
+        dict set done $pin 1
+        set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+        set clock [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
+        set macro [[[$iterm getInst] getMaster] isBlock]
+        if {$clock || (!$macro && $required <= 400.0 && $ratio < 2600.0)} {
+            # Diffusion area for the ratio on the diode curve, 0.4347 um2 a diode
+            set area [expr {max(0.0, $ratio * 1.1 - 2609.0) / 400.0 + 0.0225}]
+            set count [expr {max(1, int(ceil($area / 0.4347)))}]
+            add_diode $iterm $count
+            incr diodes $count
+        } elseif {$macro} {
+            add_buffer antenna $antenna_cell [[$iterm getNet] getName] [list $pin] {*}[beside_pin $iterm]
+            incr buffers
+        } else {
+            add_buffer antenna $antenna_cell [[$iterm getNet] getName] [list $pin] {*}[pin_xy $iterm]
+            incr buffers
+        }
+    }
+    puts "antennas: $buffers buffers, $diodes diodes"
+}
+
+# Partition scan outputs
+# The partitions' output budget leaves the top 8.0 ns from a partition's pin
+# to the register that takes it. The top's SDC gives its scan_out ports
+# 6.2 ns outside, so the wire from a partition's scan_out to its port may
+# take at most 1.8 ns at ss. Global-route repair, which saw the top's
+# timing met, left up to eight small repeaters on a 1.3 mm detour round the
+# partitions, and flat timing of the third build found up to 2.6 ns there.
+# Each wire over scan_wire_budget gets new buf_12 repeaters instead: one
+# beside the partition's pin, then one at the farthest point outside the
+# macros within scan_reach along an L-shaped path (upright leg first), so
+# that the wire crosses the partitions on met5. repair_timing, tried first
+# with the ports' output delay raised in the session, only resized cells
+# and left 2.1 ns. The budget keeps 0.19 ns for the difference between
+# extractions.
+set scan_wire_budget 1.75
+set scan_reach 500.0
+set scan_cell sky130_fd_sc_hd__buf_12
+
+proc scan_out_wire {inst} {
+    global block
+    regexp {(\d+)$} [$inst getName] -> chain
+    set port_driver [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    set delay 0.0
+    foreach edge {rise fall} {
+        set arrival_port [get_property [sta::find_pin [[$port_driver getInst] getName]/X] arrival_max_$edge]
+        set arrival_pin [get_property [sta::find_pin [$inst getName]/scan_out] arrival_max_$edge]
+        set delay [expr {max($delay, $arrival_port - $arrival_pin)}]
+    }
+    return [list "scan_out\[$chain\]" [$port_driver getInst] $delay]
+}
+
+proc rebuild_scan_wire {inst port_buffer} {
+    global block scan_reach scan_cell
+    set pin [$inst findITerm scan_out]
+
+    # Repeaters between the partition and the port's own buffer
+    set repeaters {}
+    set net [$pin getNet]
+    while {[[$port_buffer findITerm A] getNet] ne $net} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            utl::error FLW 44 "no buffer chain from [$inst getName]/scan_out to [$port_buffer getName]"
+        }
+        lappend repeaters [$next getName]
+        set net [[$next findITerm X] getNet]
+    }
+    foreach name $repeaters {
+        bypass_buffer [$block findInst $name]
+    }
+
+    # Points every 10 um along the path, upright leg first
+    lassign [beside_pin $pin] x0 y0
+    lassign [pin_xy [$port_buffer findITerm A]] x1 y1
+    set points {}
+    set steps_y [expr {int(abs($y1 - $y0) / 10.0)}]
+    for {set step 0} {$step <= $steps_y} {incr step} {
+        lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? 10.0 : -10.0) * $step}]]
+    }
+    set steps_x [expr {int(abs($x1 - $x0) / 10.0)}]
+    for {set step 1} {$step <= $steps_x} {incr step} {
+        lappend points [list [expr {$x0 + ($x1 > $x0 ? 10.0 : -10.0) * $step}] $y1]
+    }
+
+    # Farthest point outside the macros within reach, repeatedly
+    set chosen [list 0]
+    set reach_steps [expr {int($scan_reach / 10.0)}]
+    while {[llength $points] - 1 - [lindex $chosen end] > $reach_steps} {
+        set last [lindex $chosen end]
+        set next ""
+        for {set index [expr {min($last + $reach_steps, [llength $points] - 1)}]} {$index > $last} {incr index -1} {
+            if {![over_macro {*}[lindex $points $index]]} {
+                set next $index
+                break
+            }
+        }
+        if {$next eq ""} {
+            for {set index [expr {$last + $reach_steps}]} {$index < [llength $points]} {incr index} {
+                if {![over_macro {*}[lindex $points $index]]} {
+                    set next $index
+                    break
+                }
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        lappend chosen $next
+    }
+
+    # Repeaters from the port end back to the partition
+    set load_pins [list [$port_buffer getName]/A]
+    foreach index [lreverse $chosen] {
+        set repeater [add_buffer scan $scan_cell [[$pin getNet] getName] $load_pins {*}[lindex $points $index]]
+        set load_pins [list [$repeater getName]/A]
+    }
+    puts [format "%s/scan_out: %d repeaters removed, %d placed over %.0f um" [$inst getName] \
+        [llength $repeaters] [llength $chosen] [expr {10.0 * ([llength $points] - 1)}]]
+}
+
+proc repair_scan_wires {} {
+    global block scan_wire_budget
+    set slow 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "matcher"} {
+            continue
+        }
+        lassign [scan_out_wire $inst] port port_buffer delay
+        puts [format "%s: %.3f ns from the partition pin at ss" $port $delay]
+        if {$delay > $scan_wire_budget} {
+            rebuild_scan_wire $inst $port_buffer
+            incr slow
+        }
+    }
+    return $slow
+}
+
+proc slow_scan_wires {} {
+    global block scan_wire_budget
+    set slow 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "matcher" && [lindex [scan_out_wire $inst] 2] > $scan_wire_budget} {
+            incr slow
+        }
+    }
+    return $slow
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [sta::find_pin $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Takes out the delay stages ahead of a repeated branch's buffer, largest
+# first, while their delay at ss fits in what the repeaters added.
+proc rebalance_branches {} {
+    global block repeated_branches
+    dict for {branch record} $repeated_branches {
+        lassign $record loads before
+        set excess [expr {[mean_arrival $loads] - $before}]
+        set stages {}
+        set net [[[$block findInst $branch] findITerm A] getNet]
+        while {[set driver [driver_of $net]] ne "" && [string match ${branch}_delay* [[$driver getInst] getName]]} {
+            set stage [$driver getInst]
+            set delay [expr {[get_property [sta::find_pin [$stage getName]/X] arrival_max_rise]
+                - [get_property [sta::find_pin [$stage getName]/A] arrival_max_rise]}]
+            lappend stages [list $delay $stage]
+            set net [[$stage findITerm A] getNet]
+        }
+        set removed 0.0
+        set count 0
+        foreach entry [lsort -real -decreasing -index 0 $stages] {
+            lassign $entry delay stage
+            if {$removed + $delay <= $excess + 0.03} {
+                bypass_buffer $stage
+                set removed [expr {$removed + $delay}]
+                incr count
+            }
+        }
+        puts [format "%s: %.3f ns later with repeaters, %d of %d delay stages taken out (%.3f ns)" \
+            $branch $excess $count [llength $stages] $removed]
+    }
+}
+
+# Slow nets
+# A signal net with a logic input within 10% of the slew limit gets a buf_8
+# halfway along the shortest path clear of the macros from its driver to
+# those inputs, which then drives them. repair_design, tried here first,
+# found such pins but left the worst of them at 0.755 ns: it had no
+# parasitics for the nets that the ECO had cut (EST-0027).
+proc slow_nets {violators} {
+    global diode_cell
+    set nets {}
+    dict for {pin violation} $violators {
+        lassign $violation section iterm
+        set net [$iterm getNet]
+        if {$section eq "slew" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
+                && [$net getSigType] ne "CLOCK" && [driver_of $net] ne ""} {
+            dict lappend nets [$net getName] $pin
+        }
+    }
+    return $nets
+}
+
+set split_cell sky130_fd_sc_hd__buf_8
+proc split_slow_nets {nets} {
+    global block split_cell
+    dict for {name pins} $nets {
+        lassign [pin_xy [driver_of [$block findNet $name]]] driver_x driver_y
+        set load_x 0.0
+        set load_y 0.0
+        foreach pin $pins {
+            lassign [pin_xy [sta::sta_to_db_pin [sta::find_pin $pin]]] x y
+            set load_x [expr {$load_x + $x / [llength $pins]}]
+            set load_y [expr {$load_y + $y / [llength $pins]}]
+        }
+        set path [clear_path $driver_x $driver_y $load_x $load_y]
+        add_buffer split $split_cell $name $pins {*}[lindex $path [expr {[llength $path] / 2}]]
+        puts "slow net $name: [llength $pins] inputs behind a buffer"
+    }
+}
+
+# Round 1: clock branches, macro outputs and antenna buffers
+extract_corners
+report_stage 5_3_eco_before
+set antennas [antenna_violations 0]
+global_route -start_incremental
+snapshot
+repair_scan_wires
+
+# Clock branches
+# The branch buffers of the SRAMs, clock gates and input region stand at the
+# root in the south band, and the tree builder put its first buffer beside
+# the sinks. The north-west SRAM's clock branch thus ran 2 mm unbuffered and
+# reached its tree with 1.76 ns of slew at ss. Each branch net with a pin
+# over 80% of the slew limit at ss gets clkbuf_8 repeaters, one for every
+# repeater_reach of its shortest path clear of the macros, spread evenly
+# along that path. The repeaters add more delay than the wire loses (1.1 ns
+# at ss on the north-west SRAM's port 0 registers), so once they are routed
+# the branch gives up delay stages of its balance for the difference.
+set repeater_reach 600.0
+set repeater_cell sky130_fd_sc_hd__clkbuf_8
+set repeated_branches {}
+set slow_branches {}
+set violators [limit_violators 0.6]
+dict for {pin violation} $violators {
+    set net [[lindex $violation 1] getNet]
+    dict set slow_branches [$net getName] $net
+}
+foreach net [dict values $slow_branches] {
+    set name [$net getName]
+    if {![string match clk_bx_branch_*_clock $name]} {
+        continue
+    }
+    lassign [pin_xy [driver_of $net]] driver_x driver_y
+    set loads {}
+    set load_x 0.0
+    set load_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lassign [pin_xy $iterm] x y
+            set load_x [expr {$load_x + $x}]
+            set load_y [expr {$load_y + $y}]
+        }
+    }
+    set load_x [expr {$load_x / [llength $loads]}]
+    set load_y [expr {$load_y / [llength $loads]}]
+    set path [clear_path $driver_x $driver_y $load_x $load_y]
+    set length [expr {([llength $path] - 1) * $grid_step}]
+    if {$length <= $repeater_reach} {
+        continue
+    }
+    set count [expr {int(ceil($length / $repeater_reach)) - 1}]
+    set chosen {}
+    for {set step $count} {$step >= 1} {incr step -1} {
+        lappend chosen [lindex $path [expr {int(round(([llength $path] - 1) * $step / double($count + 1)))}]]
+    }
+    dict set repeated_branches [string range $name 0 end-6] [list $loads [mean_arrival $loads]]
+    set load_pins $loads
+    foreach point $chosen {
+        set repeater [add_buffer repeater $repeater_cell $name $load_pins {*}$point]
+        set load_pins [list [$repeater getName]/A]
+        [[$repeater findITerm X] getNet] setSigType CLOCK
+    }
+    puts [format "%s: %.0f um, %d repeaters" $name $length $count]
+}
+
+# Macro outputs
+# An SRAM or partition output whose net breaks 80% of the slew limit or
+# the pin's load limit at ss gets a buffer beside its pin.
+set output_cell sky130_fd_sc_hd__buf_8
+set buffered {}
+dict for {pin violation} $violators {
+    lassign $violation section iterm
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || [dict exists $buffered [$net getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    dict set buffered [$net getName] 1
+    add_buffer output $output_cell [$net getName] $loads {*}[beside_pin $driver]
+    puts "macro output [[$driver getInst] getName]/[[$driver getMTerm] getName]: $section, buffered at the pin"
+}
+
+fix_antennas $antennas
+route_edits 1
+
+# Round 2 and later: hold, slews and what the antenna check still finds
+# The repeaters move the SRAMs' clocks, and the buffers add delay, so hold
+# is repaired on the extracted result of the round before. repair_timing
+# sees no parasitics on the nets that it creates itself, so it keeps
+# 0.05 ns of margin.
+extract_corners
+report_stage 5_3_eco_round_1
+for {set round 2} {$round <= 6} {incr round} {
+    set antennas [antenna_violations $round]
+    set hold [tcl::mathfunc::min {*}[lmap corner {ss ff} {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+    set slow_nets [slow_nets [limit_violators 0.675]]
+    if {![llength $antennas] && $hold >= 0.0 && ![slow_scan_wires] && ![dict size $slow_nets]
+            && ($round > 2 || ![dict size $repeated_branches])} {
+        break
+    }
+    global_route -start_incremental
+    snapshot
+    if {$round == 2} {
+        rebalance_branches
+    }
+    repair_scan_wires
+    split_slow_nets $slow_nets
+    if {$hold < 0.0} {
+        repair_timing -hold -hold_margin 0.05
+    }
+    fix_antennas $antennas
+    route_edits $round
+    extract_corners
+    report_stage 5_3_eco_round_$round
+}
+
+# Result
+set_max_transition 0.75 [current_design]
+report_check_types -max_slew -max_capacitance -violators -scenes ss > $reports/5_3_eco_electrical.rpt
+set antenna_count [llength [lsort -unique [lmap violation [antenna_violations final] {lindex $violation 0}]]]
+report_stage 5_3_eco
+set markers [llength [regexp -all -inline -line {^violation type} [read [open $last_drc_report]]]]
+set summary [open $reports/5_3_eco_summary.rpt a]
+puts $summary "$antenna_count nets over the antenna ratio"
+puts $summary "$markers router markers"
+close $summary
+write_db $build/5_3_eco.odb
