@@ -112,3 +112,34 @@ called for pins within 10% of the limit, had no parasitics for the nets
 that the ECO had cut (EST-0027) and inserted one buffer elsewhere. The run
 was stopped in its fourth round, and the stage now splits such nets
 itself.
+
+The fifth run (eco4) split five nets in its second round, left no
+antenna violation after its fourth round and no pin over the slew limit,
+with setup +1.591 ns at ss and hold +0.056 ns at ff and 0 router markers.
+``signoff run signoff/correlator.toml --record`` on it passed every check
+it judged; antenna and electrical were reported only because their
+pending rows had nothing left under them, and the rows were removed.
+Flat timing passed everything at ss (taps 1.949 to 1.988 ns, spread
+38.8 ps; insertion 3.609 ns; skew 0.408 ns; scan_out budgets 7.08 to
+7.49 ns) and at ff all but one item: the input minimum of u_matcher2, at
+0.030 ns against 0.1 ns after the mean arrival at event_data[60], which
+a spine station drives over a few microns. The top's hold check at that
+pin, which times the partition by its view, had 0.133 ns of slack.
+
+A sixth run added a dlygate4sd1 ahead of every partition input that came
+within 0.15 ns of that budget, with the partition's mean arrival at ff
+estimated from its ss insertion scaled by the top's own clock arrival at
+ff against ss (an estimate 0.11 ns under the flat mean at event_data[60]).
+It delayed 190 inputs, 137 of them on u_matcher2's west edge in the spine,
+and incremental global routing then stopped on congestion (GRT-0232). The
+change was taken back, and the fifth run's database is the build of
+record. Most of u_matcher2's inputs from the north station lie within a
+few tens of picoseconds of the budget at ff, so the fix belongs in the
+clock of the station words rather than in a delay cell on each bit; it is
+open (signoff/pending).
+
+The stage was changed once more after the fifth run: an antenna pin of a
+buffer that the same round had already taken out is skipped. A rebuild
+from a clean checkout met such a pin (a scan_out repeater of global-route
+repair) and stopped; the fifth run's database has none, so the change does
+not act on it.

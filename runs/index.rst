@@ -178,3 +178,27 @@ run read.
      - 158,992
      - e1db737
      - correlator_route.rst
+   * - correlator ECO, third run (eco2)
+     - correlator
+     - GDS, sign-off (FAIL: clocks; 1 antenna net, 1 slew)
+     - +1.590
+     - 0
+     - +0.054
+     - 0
+     - 0
+     -
+     -
+     - working copy of f0c0d3f
+     - correlator_eco.rst
+   * - correlator ECO, fifth run (eco4)
+     - correlator
+     - GDS, sign-off (every check passed)
+     - +1.591
+     - 0
+     - +0.056
+     - 0
+     - 0
+     -
+     - 160,167
+     - f0c0d3f
+     - correlator_eco.rst

@@ -3,9 +3,7 @@
 read_db $::env(DB)
 set limit_pct 8.0
 
-# The resizer names every buffer that hold repair inserts holdN, and the
-# top's ECO names the delay cells that it puts ahead of early partition
-# inputs eco_inputN; both count as hold buffers. Taps, fill
+# The resizer names every buffer that hold repair inserts holdN. Taps, fill
 # and decap cells are no logic and count on neither side, and at the top
 # neither do the SRAMs and partitions.
 set hold_area 0.0
@@ -18,7 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^(hold|eco_input)[0-9]+$} [lindex [split [$inst getName] /] end]]} {
+    if {[regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }

@@ -574,72 +574,12 @@ proc split_slow_nets {nets} {
     }
 }
 
-# Partition input minimum
-# The partitions' input budget asks every input to change no earlier than
-# 0.1 ns after the mean clock arrival at the partition's registers, and
-# the top's hold check, timing the partition by its view, does not see
-# that. Flat timing of the third run found 0.030 ns at ff on an input
-# from a spine station. The partition's insertion at ff is taken as its
-# insertion at ss, written beside its views, scaled by the top's own clock
-# arrival at the partition's pin at ff against ss, since both trees are
-# clkbuf_16 trees. That estimate ran 0.11 ns under the flat mean, so an
-# input within 0.15 ns of the budget by it gets a dlygate4sd1 (about
-# 0.17 ns at ff) beside its pin, unless that would take its latest arrival
-# at ss within 1 ns of the 7.0 ns maximum. The test controls are held by
-# case analysis in both of sign-off's modes, so they are left out.
-set input_min_budget 0.1
-set input_min_margin 0.15
-set input_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
-set clock_figures [open $::env(MATCHER_VIEWS)/matcher_clock.txt]
-set matcher_insertion ""
-foreach line [split [read $clock_figures] "\n"] {
-    if {[lindex $line 0] eq "insertion_mean_ns"} {
-        set matcher_insertion [lindex $line 1]
-    }
-}
-close $clock_figures
-if {![string is double -strict $matcher_insertion]} {
-    utl::error FLW 45 "no insertion_mean_ns in $::env(MATCHER_VIEWS)/matcher_clock.txt"
-}
-
-proc delay_early_inputs {} {
-    global block matcher_insertion input_min_budget input_min_margin input_delay_cell
-    set delayed 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "matcher"} {
-            continue
-        }
-        set clock_pin [sta::find_pin [$inst getName]/clk_bx]
-        set clock_late [get_property $clock_pin arrival_max_rise]
-        set clock_early [get_property $clock_pin arrival_min_rise]
-        set mean_early [expr {$clock_early + $matcher_insertion * $clock_early / $clock_late}]
-        set mean_late [expr {$clock_late + $matcher_insertion}]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            set port [[$iterm getMTerm] getName]
-            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || $port in {scan_en test_mode}} {
-                continue
-            }
-            set pin [sta::find_pin [$inst getName]/$port]
-            set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
-            set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
-            if {$early - $mean_early < $input_min_budget + $input_min_margin && $late - $mean_late < 6.0} {
-                add_buffer input $input_delay_cell [$net getName] [list [get_full_name $pin]] {*}[beside_pin $iterm]
-                puts [format "%s: %.3f ns after the estimated mean at ff, delayed" [get_full_name $pin] [expr {$early - $mean_early}]]
-                incr delayed
-            }
-        }
-    }
-    puts "partition inputs delayed: $delayed"
-}
-
 # Round 1: clock branches, macro outputs and antenna buffers
 extract_corners
 report_stage 5_3_eco_before
 set antennas [antenna_violations 0]
 global_route -start_incremental
 snapshot
-delay_early_inputs
 repair_scan_wires
 
 # Clock branches
