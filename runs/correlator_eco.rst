@@ -51,7 +51,7 @@ input region's branch, and each later round added another, because the
 long clock wire still broke the ratio at the new gate. Hold at ff went to
 -0.088 ns over 114 endpoints. Clock nets now take diodes only.
 
-The third run (eco2 below) finished with 0 router markers and went
+The third run finished with 0 router markers and went
 through sign-off. Its rounds:
 
 .. list-table::
@@ -113,7 +113,7 @@ that the ECO had cut (EST-0027) and inserted one buffer elsewhere. The run
 was stopped in its fourth round, and the stage now splits such nets
 itself.
 
-The fifth run (eco4) split five nets in its second round, left no
+The fifth run split five nets in its second round, left no
 antenna violation after its fourth round and no pin over the slew limit,
 with setup +1.591 ns at ss and hold +0.056 ns at ff and 0 router markers.
 ``signoff run signoff/correlator.toml --record`` on it passed every check
@@ -138,8 +138,72 @@ few tens of picoseconds of the budget at ff, so the fix belongs in the
 clock of the station words rather than in a delay cell on each bit; it is
 open (signoff/pending).
 
+A seventh run, on a working copy only, gave each spine station's word
+branch two more clkbuf_2 stages ahead of its buffer (about 0.13 ns at ff)
+to launch the east words later. One antenna net then came back after
+every round up to the sixth, each new diode rerouted, so the run was
+stopped and the change was not kept.
+
 The stage was changed once more after the fifth run: an antenna pin of a
 buffer that the same round had already taken out is skipped. A rebuild
 from a clean checkout met such a pin (a scan_out repeater of global-route
 repair) and stopped; the fifth run's database has none, so the change does
 not act on it.
+
+Build of record
+---------------
+
+The fifth run's database (5_3_eco.odb, then fill and extraction in the
+final stage and the GDS) is the top's build of record.
+``signoff run signoff/correlator.toml --record`` on it (commit dce776a):
+
+::
+
+   SIGNOFF PASS correlator: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third build
+     - ECO build
+   * - antenna
+     - 88 nets
+     - 0
+   * - slew, load
+     - 8 pins, 2 pins over
+     - 0, 0
+   * - clocks (port skew)
+     - pass
+     - pass, 0.248 ns
+   * - setup at ss / hold at ff
+     - +1.543 / +0.055 ns
+     - +1.546 / +0.062 ns
+   * - placed cells, cell area
+     - 11,151, 158,992 um2
+     - 11,265, 160,167 um2
+   * - power
+     - 84.66 mW
+     - 84.72 mW
+   * - IR drop, VPWR / VGND (top)
+     - 0.25% / 0.24%
+     - 0.251% / 0.244%
+   * - drc, lvs, routing
+     - pass
+     - pass, 0 router markers
+
+The project's own checks on the same database: scan shift through all
+eight chains on the final netlists passes (1,602 flops in each partition
+chain, 705, 705, 704 and 116 at the top) and the broken chain still fails;
+top hold buffers 15 cells, 0.09% of the cell area; IR drop summed over
+both levels 0.259% on the power rail and 0.252% on the ground rail.
+Flat timing: setup and hold met in every group at ss and ff (worst setup
++1.613 ns and worst hold +0.051 ns, both inside the partitions; top only
++1.641 ns and +0.082 ns); taps 1.949 to 1.988 ns (38.8 ps); insertion
+3.609 ns and skew 0.408 ns over 8,522 registers; LCT outputs from the pin
++1.139 ns; port register insertion 3.655 ns; every budget met except the
+input minimum of u_matcher2 at ff (0.030 ns against 0.1 ns at
+event_data[60]).
+
+Not run on this database: a whole ``make signoff`` from a clean checkout
+(see README).

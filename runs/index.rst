@@ -178,7 +178,7 @@ run read.
      - 158,992
      - e1db737
      - correlator_route.rst
-   * - correlator ECO, third run (eco2)
+   * - correlator ECO, third run
      - correlator
      - GDS, sign-off (FAIL: clocks; 1 antenna net, 1 slew)
      - +1.590
@@ -190,15 +190,15 @@ run read.
      -
      - working copy of f0c0d3f
      - correlator_eco.rst
-   * - correlator ECO, fifth run (eco4)
+   * - correlator ECO, fifth run (build of record)
      - correlator
-     - GDS, sign-off (every check passed)
-     - +1.591
+     - GDS, SIGNOFF PASS
+     - +1.546
      - 0
-     - +0.056
+     - +0.062
      - 0
      - 0
-     -
+     - 11,265
      - 160,167
-     - f0c0d3f
+     - f0c0d3f (sign-off at dce776a)
      - correlator_eco.rst
