@@ -263,3 +263,16 @@ The plan was reviewed again, by reading, against the requirements.
      - Every ring command of ``correlator_tb``, whose poll collects while
        the command is still busy; ``+test=ring``:
        frame_refused_while_command_in_flight
+   * - 25
+     - With the 0.1 ns input minimum, flat timing of the routed top at ff
+       gives u_matcher2 inputs that change 0.030 ns after the partition's
+       mean arrival (event_data[60]). The north station's word flops are
+       clocked 0.21 ns (ss) and 0.08 ns (ff) ahead of the partition's mean,
+       and their earliest flop another 0.08 ns ahead at ff, against a
+       clock-to-pin of 0.19 ns. Even the balanced south station leaves only
+       0.015 ns.
+     - serious
+     - Partition input minimum -0.1 ns (plan, Partition budgets). The
+       partition repairs its input hold beside its west pins.
+     - scripts/flat_timing.tcl in the four contexts at ss and ff, and
+       scripts/hold_buffer_area.tcl on the rebuilt partition

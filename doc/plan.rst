@@ -431,7 +431,7 @@ Partition budgets
    * - Budget
      - Value
    * - input delay, from the mean clock arrival
-     - 7.0 ns max, 0.1 ns min
+     - 7.0 ns max, -0.1 ns min
    * - output delay
      - 8.0 ns max, -0.15 ns min
    * - uncertainty, OCV
@@ -454,11 +454,30 @@ Global-route repair sees the top's own timing met and leaves that wire on
 a detour round the partitions, so the ECO stage puts buf_12 repeaters on
 it that cross the partitions on met5.
 
-At ff the clock-to-output of an sdfxtp flop with 5% early derate is 0.17 to
-0.22 ns. A minimum input delay of 0.1 ns and an output hold of 0.15 ns
-after the edge put the boundary hold repair into the partition, where the
-buffers are cheap, rather than into the top, whose 8% hold-buffer
-allowance the 548 input bits would otherwise use up.
+The minimum values put the boundary hold repair into the partition, where
+the buffers are cheap, rather than into the top, whose 8% hold-buffer
+allowance the 548 input bits would otherwise use up. On the input side the
+earliest change is the launching flop's clock arrival plus its
+clock-to-output, counted from the partition's mean arrival. At ff the
+clock-to-output of an sdfxtp flop with 5% early derate is 0.17 to 0.22 ns.
+The top balances each branch to the partition's mean only to within half a
+clkbuf_2 stage at placement, and routing moved the spine stations by up to
+another 0.14 ns at ss. In the routed top of the fifth ECO run the north
+station's word flops had their mean clock arrival 0.21 ns (ss) and 0.08 ns
+(ff) before u_matcher2's, and the earliest of them another 0.08 ns ahead at
+ff (early derate and the spread of its tree). Its inputs therefore changed
+0.030 ns after the mean, and those of the balanced south station 0.115 ns
+after it.
+
+The first split, with inputs held until 0.1 ns after the mean, left no
+room for this. The input minimum is therefore -0.1 ns: the top may change a
+partition input from 0.1 ns before the partition's mean arrival, which
+covers a station 0.2 ns early at ff with the 0.19 ns clock-to-output left
+over. The partition's hold repair delays its inputs by that much more at ff
+(about 0.2 ns on each input register's path), next to its west pins where
+the partition has room, and the 5.1 ns left after the input budget at ss
+absorbs the slower delay cells. Outputs must still hold 0.15 ns after the
+mean arrival.
 
 Power
 -----

@@ -14,7 +14,7 @@ set partitions {u_matcher0 u_matcher1 u_matcher2 u_matcher3}
 # Partition budgets
 # Each counts from the mean clock arrival at the partition's own registers.
 set input_max 7.0
-set input_min 0.1
+set input_min -0.1
 set output_max 8.0
 set output_hold 0.15
 set setup_uncertainty 0.375
@@ -646,6 +646,121 @@ foreach partition $partitions {
         verdict 0 "budget $partition output hold: no output reaches a timed endpoint"
     }
 }
+
+# Boundary clocks, for the partition budgets and chip integration
+# No verdicts here. For each partition the registers that launch its inputs
+# are grouped by top-level unit, with their clock arrivals against the
+# partition's tap and mean, and the chamber and LCT port registers get their
+# clk_bx insertion at this corner.
+proc clock_times {pins} {
+    set early {}
+    set late {}
+    foreach pin $pins {
+        set min [arrival $pin arrival_min_rise]
+        set max [arrival $pin arrival_max_rise]
+        if {$min ne "" && $max ne ""} {
+            lappend early $min
+            lappend late $max
+        }
+    }
+    if {![llength $early]} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$early] [mean [lmap a $early b $late {expr {($a + $b) / 2}}]] \
+        [tcl::mathfunc::max {*}$late] [llength $early]]
+}
+
+proc earliest_change {pin} {
+    set times {}
+    foreach property {arrival_min_rise arrival_min_fall} {
+        set time [arrival $pin $property]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    return [expr {[llength $times] ? [tcl::mathfunc::min {*}$times] : ""}]
+}
+
+set boundary_file [open $out_dir/boundary_$corner.txt w]
+puts $boundary_file "corner $corner, times in ns from the clk_bx pin; early and late arrivals carry the 5% derates"
+foreach partition $partitions {
+    set mean [dict get $means $partition]
+    set tap_pins [get_pins -quiet -of_objects [get_nets -quiet $partition/clk_bx] -filter "direction==input"]
+    set tap_pins [lsearch -all -inline -glob [lmap pin $tap_pins {get_full_name $pin}] $partition/*]
+    set tap [clock_times [get_pins $tap_pins]]
+    puts $boundary_file ""
+    puts $boundary_file [format "%s: tap %.3f early, %.3f late; register mean %.3f, so %.3f inside the partition" \
+        $partition [lindex $tap 0] [lindex $tap 2] $mean [expr {$mean - [lindex $tap 1]}]]
+    set units {}
+    foreach {pin inside outside} [dict get $inputs $partition] {
+        foreach driver $outside {
+            if {![$driver is_driver] || [$driver is_top_level_port]} {
+                continue
+            }
+            set change [earliest_change $driver]
+            if {$change eq ""} {
+                continue
+            }
+            set end [lindex [find_timing_paths -through $driver -path_delay min -group_path_count 1] 0]
+            if {$end eq ""} {
+                continue
+            }
+            set start [get_property $end startpoint]
+            if {[$start is_top_level_port]} {
+                continue
+            }
+            set start [lindex [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock==1"] 0]
+            if {$start eq ""} {
+                continue
+            }
+            set unit [lindex [split [get_full_name $start] /] 0]
+            dict lappend units $unit [list $start $change]
+        }
+    }
+    puts $boundary_file [format "  %-24s %6s %8s %8s %8s %10s %10s" "launching unit" flops \
+        "clk early" "clk mean" "clk late" "clk to pin" "pin - mean"]
+    dict for {unit entries} $units {
+        set clocks [clock_times [lmap entry $entries {lindex $entry 0}]]
+        set launch {}
+        set first ""
+        foreach entry $entries {
+            lassign $entry start change
+            set clock_early [arrival $start arrival_min_rise]
+            if {$clock_early ne ""} {
+                lappend launch [expr {$change - $clock_early}]
+            }
+            if {$first eq "" || $change < $first} {
+                set first $change
+            }
+        }
+        puts $boundary_file [format "  %-24s %6d %8.3f %8.3f %8.3f %10.3f %10.3f" $unit [lindex $clocks 3] \
+            [lindex $clocks 0] [lindex $clocks 1] [lindex $clocks 2] [tcl::mathfunc::min {*}$launch] \
+            [expr {$first - $mean}]]
+    }
+}
+
+set lct_ports [get_ports lct*]
+set chamber_ports [get_ports chamber*]
+set port_groups [dict create "LCT port registers" {} "chamber port registers" {}]
+foreach end [find_timing_paths -to $lct_ports -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    dict lappend port_groups "LCT port registers" [get_property $end startpoint]
+}
+foreach end [find_timing_paths -from $chamber_ports -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    dict lappend port_groups "chamber port registers" \
+        [get_pins -of_objects [get_cells -of_objects [get_property $end endpoint]] -filter "is_clock==1"]
+}
+puts $boundary_file ""
+dict for {label pins} $port_groups {
+    set clocks [clock_times [get_pins [lsort -unique [lmap pin $pins {get_full_name $pin}]]]]
+    if {[llength $clocks]} {
+        puts $boundary_file [format "%s: clk_bx insertion %.3f early, %.3f mean, %.3f late over %d registers" \
+            $label {*}$clocks]
+    } else {
+        puts $boundary_file "$label: no clock arrival found"
+    }
+}
+close $boundary_file
+line "boundary clocks written to $out_dir/boundary_$corner.txt"
 
 # Ports timed from the clk_bx pin
 # The chip's serializers time the LCT outputs from the clock at the pin, not

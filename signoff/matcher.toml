@@ -24,7 +24,7 @@ sdc = ["flow/matcher/matcher.sdc"]
 # values put the boundary hold on the partition.
 [[timing.port]]
 name = "*"
-input_ns = [0.1, 7.0]
+input_ns = [-0.1, 7.0]
 output_ns = [-0.15, 8.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10

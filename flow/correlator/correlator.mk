@@ -54,16 +54,18 @@ correlator_place_inputs := $(correlator_build)/2_2_pdn.odb $(correlator_sdc) flo
 correlator_scan_inputs := $(correlator_build)/3_place.odb $(correlator_sdc) flow/correlator/scan.tcl \
 	flow/correlator/libraries.tcl flow/correlator/move_off_macros.tcl $(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_htree_inputs := $(correlator_build)/3_scan.odb $(correlator_sdc) flow/correlator/htree.tcl \
-	flow/correlator/libraries.tcl
+	flow/correlator/libraries.tcl $(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_cts_inputs := $(correlator_build)/4_1_htree.odb $(correlator_sdc) flow/correlator/cts.tcl \
 	flow/correlator/libraries.tcl flow/correlator/move_off_macros.tcl flow/common/report_stage.tcl \
-	$(correlator_matcher_clock)
+	$(correlator_matcher_clock) $(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_route_inputs := $(correlator_build)/4_cts.odb $(correlator_sdc) flow/correlator/route.tcl \
-	flow/correlator/libraries.tcl flow/common/report_stage.tcl
+	flow/correlator/libraries.tcl flow/common/report_stage.tcl $(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_eco_inputs := $(correlator_build)/5_route.odb $(correlator_sdc) flow/correlator/eco.tcl \
-	flow/correlator/extract.tcl flow/correlator/libraries.tcl flow/common/report_stage.tcl
+	flow/correlator/extract.tcl flow/correlator/libraries.tcl flow/common/report_stage.tcl \
+	$(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_final_inputs := $(correlator_build)/5_3_eco.odb $(correlator_sdc) flow/correlator/final.tcl \
-	flow/correlator/libraries.tcl flow/common/report_stage.tcl flow/common/final.tcl
+	flow/correlator/libraries.tcl flow/common/report_stage.tcl flow/common/final.tcl \
+	$(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_gds_inputs := $(correlator_build)/6_final.def $(correlator_matcher_gds)
 
 $(correlator_stamps)/synth: $(correlator_synth_inputs) correlator-force

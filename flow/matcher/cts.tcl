@@ -88,8 +88,10 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 
+# No optimize_mirroring here: after the multi-threaded repair it mirrored 2829
+# or 2830 cells from one run to the next on the same input, and the
+# difference went on through routing. It saved 1.2% of wire length.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

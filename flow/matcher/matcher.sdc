@@ -52,12 +52,13 @@ set_load 0.010 [all_outputs]
 # Port budgets from the mean clock arrival
 # The top keeps 7.0 ns of each input cycle and needs outputs 8.0 ns before
 # the next edge. The minimum values make the partition pay for its own hold
-# at the boundary (inputs arrive 0.1 ns after the edge, outputs must hold
-# 0.15 ns after it).
+# at the boundary. Inputs may change 0.1 ns before the mean arrival, since
+# the top's spine stations launch up to about 0.2 ns ahead of it at ff, and
+# outputs must hold 0.15 ns after it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_bx]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 7.0 $inputs
-set_input_delay {*}$outside -min 0.1 $inputs
+set_input_delay {*}$outside -min -0.1 $inputs
 set_output_delay {*}$outside -max 8.0 [all_outputs]
 set_output_delay {*}$outside -min -0.15 [all_outputs]
