@@ -24,6 +24,7 @@ help:
 	@echo "            eco-correlator final-correlator gds-correlator check-floorplan-correlator"
 	@echo "            early-correlator scan-shift-correlator hold-buffers-correlator clock-report-correlator"
 	@echo "both:       flat-timing ir-sum"
+	@echo "reports:    diode-classes sram-pin-slew"
 	@echo "checks:     fourstate fourstate-netlist"
 	@echo "CI:         ci ci-flow check-floorplan-ci"
 	@echo "sign-off:   signoff"
@@ -309,6 +310,24 @@ ir-sum:
 		echo "ir-sum: the bad case passed"; exit 1; \
 	fi
 	@grep '^FAIL' build/signoff/ir_sum_over.log | sed "s/^/case ir_sum_over: /"
+
+# Reports on the routed top, for the route and sign-off records: antenna
+# diodes by net class, and the worst slew at the SRAM pins at ss and ff with
+# the kit's max and min extraction.
+.PHONY: diode-classes sram-pin-slew
+diode-classes: $(correlator_build)/6_final.odb
+	DB=$< openroad -threads $(threads) -no_init -exit scripts/diode_classes.tcl
+
+sram-pin-slew: $(correlator_build)/6_final.odb $(correlator_build)/6_final.v
+	@mkdir -p build/sram_pin_slew
+	EXTRACT_DB=$< EXTRACT_PREFIX=build/sram_pin_slew/final openroad -threads $(threads) -no_init -exit \
+		flow/correlator/extract.tcl > build/sram_pin_slew/extract.log 2>&1
+	for corner in ss ff; do \
+		CORNER=$$corner SRAM_LIB=$(correlator_sram_lib) MATCHER_VIEWS=$(correlator_matcher_views) \
+			NETLIST=$(correlator_build)/6_final.v SPEF_PREFIX=build/sram_pin_slew/final \
+			sta -no_init -no_splash -exit scripts/sram_pin_slew.tcl > build/sram_pin_slew/$$corner.log 2>&1 || exit 1; \
+		grep -v '^Warning' build/sram_pin_slew/$$corner.log; \
+	done
 
 # Continuous integration
 # The matcher runs through placement under build/ci, with its checks.
