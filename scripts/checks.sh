@@ -10,15 +10,29 @@ check() {
     shift
     echo "=== $name: $*"
     local start=$SECONDS
+    local status=0
     if "$@" >"$log_dir/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "--- $name passed in $((SECONDS - start)) s"
     else
+        status=1
         failed=$((failed + 1))
         failures="$failures $name"
         echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
     fi
     tail -n 15 "$log_dir/$name.log"
+    return $status
+}
+
+# A check that cannot run because what it reads failed to build counts as
+# failed. Running it would only start the failed stage again.
+skip() {
+    local name=$1
+    shift
+    echo "=== $name"
+    echo "--- $name FAILED, not run: $*"
+    failed=$((failed + 1))
+    failures="$failures $name"
 }
 
 # signoff prints PARTIAL for a partial run and exits 0 unless something failed

@@ -542,6 +542,29 @@ proc rebalance_branches {} {
 # those inputs, which then drives them. repair_design, tried here first,
 # found such pins but left the worst of them at 0.755 ns: it had no
 # parasitics for the nets that the ECO had cut (EST-0027).
+#
+# A partition's scan_out wire is left to repair_scan_wires unless it is over
+# the limit itself: a buffer on the path clear of the macros would take the
+# wire round the partitions, past its budget, and the next round would
+# rebuild it again.
+proc on_scan_wire {net} {
+    set driver [driver_of $net]
+    set inst [$driver getInst]
+    return [expr {[string match eco_scan* [$inst getName]]
+        || ([[$inst getMaster] getName] eq "matcher" && [[$driver getMTerm] getName] eq "scan_out")}]
+}
+
+proc pin_slew {pin} {
+    set worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property [sta::find_pin $pin] $property]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 proc slow_nets {violators} {
     global diode_cell
     set nets {}
@@ -549,7 +572,8 @@ proc slow_nets {violators} {
         lassign $violation section iterm
         set net [$iterm getNet]
         if {$section eq "slew" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
-                && [$net getSigType] ne "CLOCK" && [driver_of $net] ne ""} {
+                && [$net getSigType] ne "CLOCK" && [driver_of $net] ne ""
+                && (![on_scan_wire $net] || [pin_slew $pin] > 0.75)} {
             dict lappend nets [$net getName] $pin
         }
     }
@@ -560,7 +584,23 @@ set split_cell sky130_fd_sc_hd__buf_8
 proc split_slow_nets {nets} {
     global block split_cell
     dict for {name pins} $nets {
-        lassign [pin_xy [driver_of [$block findNet $name]]] driver_x driver_y
+        # A net that this round's scan wire rebuild took out, or whose inputs
+        # it moved, has new repeaters already.
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            puts "slow net $name: taken out with the scan wire"
+            continue
+        }
+        set pins [lmap pin $pins {
+            set found [sta::find_pin $pin]
+            if {$found eq "NULL" || $found eq "" || [[sta::sta_to_db_pin $found] getNet] ne $net} continue
+            set pin
+        }]
+        if {![llength $pins]} {
+            puts "slow net $name: its inputs moved with the scan wire"
+            continue
+        }
+        lassign [pin_xy [driver_of $net]] driver_x driver_y
         set load_x 0.0
         set load_y 0.0
         foreach pin $pins {
