@@ -207,3 +207,56 @@ event_data[60]).
 
 Not run on this database: a whole ``make signoff`` from a clean checkout
 (see README).
+
+Clean builds of 16e8fe9 and 49e7996
+-----------------------------------
+
+The stage ran in the clean builds of this commit range
+(runs/build_of_record.rst). At 16e8fe9 it stopped in round 4 on a
+slow-net list that named a net which that round's scan_out rebuild had
+taken out; two clean builds stopped at the same line. 49e7996 leaves a
+scan_out wire under the slew limit to its own repeaters and skips such
+nets. It then ran six rounds to 0 antenna nets and 0 router markers, with
+setup +1.375 ns at ss and hold +0.068 ns at ff by its own extraction,
+but its last report listed 58 pins over the slew limit, and the top's
+sign-off failed on them (electrical). Round 0 had found the leaf net into
+u_sram2's clk1 far over the antenna ratio, and the stage gave it 54
+diodes. The branch repeaters of round 1 also came out much slower than in
+the development build:
+
+::
+
+   clk_bx_branch_u_sram2_clocks: 1.612 ns later with repeaters, 5 of 6 delay stages taken out (1.629 ns)
+
+Clock pins with many diodes
+---------------------------
+
+The stage now gives a clock pin that needs more than four diodes a
+clkbuf_8 beside it, whose larger gate takes the long wire, and the next
+round's hold repair sees the moved clock. It was run once as a stage, from
+the build of record's 5_route.odb in a folder of its own, and no sign-off
+has run on its result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build of record (49e7996)
+     - Stage with clkbuf_8 at clock pins
+   * - round 1 antenna fixes
+     - 53 buffers, 119 diodes
+     - 55 buffers, 52 diodes
+   * - pins over the slew limit at ss (stage report)
+     - 58, worst u_sram2/u_macro/clk1 1.97 ns
+     - 5, worst 1.64 ns on u_matcher0's scan_out net
+   * - antenna nets, router markers
+     - 0, 0
+     - 0, 0
+   * - setup at ss, hold at ff (stage extraction)
+     - +1.375 ns, +0.068 ns
+     - +1.513 ns, +0.045 ns
+
+The five pins left are on u_matcher0's scan_out net (the partition's
+output, a diode at the wire's far end, and a split buffer; 1.62 to 1.64 ns)
+and on one SRAM clock branch between two repeaters (eco_repeater2745/A
+1.46 ns, eco_repeater2746/X 1.23 ns). Both are open (signoff/pending).

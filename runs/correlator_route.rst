@@ -191,3 +191,76 @@ of setup slack and the port registers' insertion was 3.718 ns against the
 at ss (worst 8.697 ns against 8.0 in u_matcher1, a test path that only
 shift mode at 50 ns uses) and the input minimum of u_matcher2 at ff (0.042
 ns against 0.1). Top hold buffers: 15 cells, 0.09% of the cell area.
+
+Antenna diodes by net class
+---------------------------
+
+The routed top of the fifth ECO run holds 3,561 antenna diodes, about a
+third of its cells. ``make diode-classes`` (scripts/diode_classes.tcl)
+sorts them by the net they sit on and gives the nets' routed length by
+layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Diodes
+     - Nets
+     - Mean length
+     - Length by layer
+   * - input region and ring node (other)
+     - 2,096
+     - 259
+     - 608 um
+     - met1 19%, met2 23%, met3 36%, met4 15%, met5 7%
+   * - SRAM pins
+     - 835
+     - 61
+     - 509 um
+     - met1 26%, met2 29%, met3 19%, met4 23%, met5 3%
+   * - spine and partition words
+     - 501
+     - 130
+     - 305 um
+     - met1 19%, met2 33%, met3 16%, met4 30%, met5 1%
+   * - scan tree
+     - 93
+     - 9
+     - 742 um
+     - met1 36%, met2 40%, met3 11%, met4 12%
+   * - clocks
+     - 26
+     - 6
+     - 582 um
+     - met2 28%, met3 49%, met4 15%
+   * - reset tree
+     - 10
+     - 5
+     - 459 um
+     - met1 47%, met2 37%
+
+Only 476 nets carry diodes, 233 of them one each. The count comes from a
+few dozen nets with 20 to 55 diodes on one sink. sky130 judges the metal
+layers by side area, so a long run of the thick met3 or met4 into a small
+gate passes the single-diode limit (about 2,600) many times over, and each
+further diode_2 raises the allowed ratio by only about 170. The 2,096 in
+the first row are mostly the chamber inputs, which reach the capture gates
+(and3_1) in the input region over 500 to 600 um of met3 from their port
+buffers (1,009 diodes on nets into u_capture), and the ring
+node's configuration nets (489). The SRAM and partition rows come from
+the gate area of their pins: neither LEF gives one, so the run-time copies
+give each input 0.06 um2, and any wire of more than about 100 um into
+such a pin needs diodes. The global-route repair had already put 429
+jumpers on 373 nets before it placed diodes, and the nets left are the
+ones that cannot hop to a higher layer next to the gate.
+
+The cause for the first row is the long met3 run into a small gate, and
+the fix at that cause is the one the ECO stage already uses after routing:
+a buf_8 beside the gate, whose larger gate area brings the ratio under
+the diode limit, with one diode where it still needs one. Moving it into
+the route stage means a new route and ECO run of the top and a new build
+of record, which did not fit this session, so the diodes are left as they
+are: every antenna check passes with them, they take about 8,900 um2 of
+free space in a 3.04 mm2 die, and a diode adds about 1 fF to its net,
+which the repair and sign-off figures already include. The row of SRAM and
+partition pins stays as it is until the macros' real gate areas are known.

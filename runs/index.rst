@@ -202,3 +202,39 @@ run read.
      - 160,167
      - f0c0d3f (sign-off at dce776a)
      - correlator_eco.rst
+   * - matcher, input minimum -0.1 ns (build of record)
+     - matcher
+     - GDS, SIGNOFF PASS
+     - +1.541
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 10,388
+     - 105,340
+     - 16e8fe9 (unchanged at 49e7996)
+     - build_of_record.rst, partition_input_hold.rst
+   * - correlator, ECO stopped in round 4 (two clean builds)
+     - correlator
+     - ECO (stopped)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - 16e8fe9
+     - build_of_record.rst
+   * - correlator, build of record
+     - correlator
+     - GDS, sign-off (FAIL: electrical, 58 slews)
+     - +1.405
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 11,211
+     - 160,159
+     - 49e7996
+     - build_of_record.rst

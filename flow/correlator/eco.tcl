@@ -308,8 +308,8 @@ proc antenna_violations {round} {
 # curve's last point (11,600). The wire's far end then goes into a buf_8
 # (0.74 um2 of gate) beside the gate, and the old gate moves onto a short
 # net. The SRAMs' and partitions' inputs, at 0.06 um2, always take such a
-# buffer. Clock nets take diodes only, as many as their ratio needs, since
-# a buffer would move the clock. The diodes are placed here and legalised
+# buffer. Clock nets take diodes, as many as their ratio needs, since a
+# buffer would move the clock, up to clock_diode_limit. The diodes are placed here and legalised
 # with everything else locked: the 101 diodes that repair_antennas placed
 # moved their neighbours and left the router 3,493 markers to clear.
 set antenna_cell sky130_fd_sc_hd__buf_8
@@ -327,6 +327,8 @@ proc add_diode {iterm count} {
     }
 }
 
+set clock_diode_limit 4
+set clock_antenna_cell sky130_fd_sc_hd__clkbuf_8
 proc fix_antennas {violations} {
     global antenna_cell
     set buffers 0
@@ -348,10 +350,22 @@ proc fix_antennas {violations} {
         set iterm [sta::sta_to_db_pin $sta_pin]
         set clock [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
         set macro [[[$iterm getInst] getMaster] isBlock]
-        if {$clock || (!$macro && $required <= 400.0 && $ratio < 2600.0)} {
-            # Diffusion area for the ratio on the diode curve, 0.4347 um2 a diode
-            set area [expr {max(0.0, $ratio * 1.1 - 2609.0) / 400.0 + 0.0225}]
-            set count [expr {max(1, int(ceil($area / 0.4347)))}]
+
+        # Diffusion area for the ratio on the diode curve, 0.4347 um2 a diode
+        set area [expr {max(0.0, $ratio * 1.1 - 2609.0) / 400.0 + 0.0225}]
+        set count [expr {max(1, int(ceil($area / 0.4347)))}]
+
+        # A clock pin that needs more than a few diodes gets a clkbuf_8
+        # beside it instead. In one build 54 diodes on the leaf net of an
+        # SRAM clock pin took the pin to 1.97 ns of slew. The buffer moves
+        # that pin's clock by its own delay, which the hold repair of the
+        # next round sees.
+        if {$clock && $count > $::clock_diode_limit} {
+            set location [expr {$macro ? [beside_pin $iterm] : [pin_xy $iterm]}]
+            set buffer [add_buffer antenna $::clock_antenna_cell [[$iterm getNet] getName] [list $pin] {*}$location]
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+            incr buffers
+        } elseif {$clock || (!$macro && $required <= 400.0 && $ratio < 2600.0)} {
             add_diode $iterm $count
             incr diodes $count
         } elseif {$macro} {
