@@ -396,7 +396,7 @@ early and late derates:
      - Registers
      - ss early / mean / late (ns)
      - ff early / mean / late (ns)
-   * - chamber inputs (capture)
+   * - taking the chamber inputs
      - 1,033
      - 2.050 / 3.371 / 3.674
      - 0.832 / 1.319 / 1.431
