@@ -50,3 +50,24 @@ summary() {
     echo "$label: $passed passed, $failed failed"
     [ "$failed" -eq 0 ]
 }
+
+# A check started in the background; collect waits for it and counts it
+declare -A check_pids
+check_later() {
+    local name=$1
+    ( check "$@" > "$log_dir/$name.report" 2>&1 ) &
+    check_pids[$name]=$!
+}
+
+collect() {
+    local name
+    for name in "$@"; do
+        if wait "${check_pids[$name]}"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures="$failures $name"
+        fi
+        cat "$log_dir/$name.report"
+    done
+}

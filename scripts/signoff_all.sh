@@ -9,13 +9,14 @@ mkdir -p $log_dir
 source scripts/checks.sh
 
 # Partition
+# Its checks run beside the top's layout, which only reads its views.
 partition_checks="matcher_floorplan matcher_scan_shift matcher_hold_buffers matcher_signoff"
 matcher_built=1
 if check matcher_layout make abstract-matcher gds-matcher; then
-    check matcher_floorplan make check-floorplan
-    check matcher_scan_shift make scan-shift-matcher
-    check matcher_hold_buffers make hold-buffers-matcher
-    check matcher_signoff signoff_check $log_dir/matcher_signoff.out signoff/matcher.toml --out build/signoff/matcher
+    check_later matcher_floorplan make check-floorplan
+    check_later matcher_scan_shift make scan-shift-matcher
+    check_later matcher_hold_buffers make hold-buffers-matcher
+    check_later matcher_signoff signoff_check $log_dir/matcher_signoff.out signoff/matcher.toml --out build/signoff/matcher
 else
     matcher_built=0
     for name in $partition_checks; do
@@ -24,23 +25,25 @@ else
 fi
 
 # Top
-top_checks="correlator_floorplan correlator_scan_shift correlator_hold_buffers correlator_clocks correlator_signoff"
+# Its checks read the finished layout and write only their own folders, so
+# they run side by side. The IR sum reads both sign-off reports.
+top_checks="correlator_floorplan correlator_scan_shift correlator_hold_buffers correlator_clocks correlator_signoff flat_timing"
 if [ $matcher_built -eq 0 ]; then
-    for name in correlator_layout $top_checks flat_timing ir_sum; do
+    for name in correlator_layout $top_checks ir_sum; do
         skip $name "the matcher layout failed"
     done
 elif check correlator_layout make gds-correlator; then
+    check_later correlator_signoff signoff_check $log_dir/correlator_signoff.out signoff/correlator.toml --out build/signoff/correlator
+    check_later correlator_scan_shift make scan-shift-correlator
+    check_later flat_timing make flat-timing
     check correlator_floorplan make check-floorplan-correlator
-    check correlator_scan_shift make scan-shift-correlator
     check correlator_hold_buffers make hold-buffers-correlator
     check correlator_clocks make clock-report-correlator
-    check correlator_signoff signoff_check $log_dir/correlator_signoff.out signoff/correlator.toml --out build/signoff/correlator
-
-    # Both levels
-    check flat_timing make flat-timing
+    collect $partition_checks correlator_signoff correlator_scan_shift flat_timing
     check ir_sum make ir-sum
 else
-    for name in $top_checks flat_timing ir_sum; do
+    collect $partition_checks
+    for name in $top_checks ir_sum; do
         skip $name "the top layout failed"
     done
 fi

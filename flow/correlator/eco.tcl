@@ -430,6 +430,26 @@ proc rebuild_scan_wire {inst port_buffer} {
         lappend repeaters [$next getName]
         set net [[$next findITerm X] getNet]
     }
+
+    # The route stage's diodes on the old chain protected the repeaters that
+    # go now, and once the chain is one net they pull it back to their old
+    # places: in one build a diode 470 um from the partition pin gave its
+    # scan_out 1.6 ns of slew. The next round's antenna check places new ones.
+    set nets [list [$pin getNet]]
+    foreach name $repeaters {
+        lappend nets [[[$block findInst $name] findITerm X] getNet]
+    }
+    set diodes {}
+    foreach chain_net $nets {
+        foreach iterm [$chain_net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
+                lappend diodes [$iterm getInst]
+            }
+        }
+    }
+    foreach diode $diodes {
+        odb::dbInst_destroy $diode
+    }
     foreach name $repeaters {
         bypass_buffer [$block findInst $name]
     }
@@ -479,8 +499,8 @@ proc rebuild_scan_wire {inst port_buffer} {
         set repeater [add_buffer scan $scan_cell [[$pin getNet] getName] $load_pins {*}[lindex $points $index]]
         set load_pins [list [$repeater getName]/A]
     }
-    puts [format "%s/scan_out: %d repeaters removed, %d placed over %.0f um" [$inst getName] \
-        [llength $repeaters] [llength $chosen] [expr {10.0 * ([llength $points] - 1)}]]
+    puts [format "%s/scan_out: %d repeaters and %d diodes removed, %d repeaters placed over %.0f um" [$inst getName] \
+        [llength $repeaters] [llength $diodes] [llength $chosen] [expr {10.0 * ([llength $points] - 1)}]]
 }
 
 proc repair_scan_wires {} {
@@ -561,6 +581,11 @@ proc rebalance_branches {} {
 # the limit itself: a buffer on the path clear of the macros would take the
 # wire round the partitions, past its budget, and the next round would
 # rebuild it again.
+#
+# Of the clock nets, only a branch between its buffer and the repeaters, or
+# between two repeaters, is split, with a clkbuf_8. One such segment was
+# routed 2.5 mm long for a 505 um gap beside the input region and reached
+# 1.46 ns. Splitting a tree's own nets would skew its sinks.
 proc on_scan_wire {net} {
     set driver [driver_of $net]
     set inst [$driver getInst]
@@ -579,6 +604,11 @@ proc pin_slew {pin} {
     return $worst
 }
 
+proc branch_segment {net} {
+    set driver [driver_of $net]
+    return [expr {$driver ne "" && [regexp {^(clk_bx_branch_|eco_repeater|eco_split)} [[$driver getInst] getName]]}]
+}
+
 proc slow_nets {violators} {
     global diode_cell
     set nets {}
@@ -586,7 +616,7 @@ proc slow_nets {violators} {
         lassign $violation section iterm
         set net [$iterm getNet]
         if {$section eq "slew" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
-                && [$net getSigType] ne "CLOCK" && [driver_of $net] ne ""
+                && ([$net getSigType] ne "CLOCK" || [branch_segment $net]) && [driver_of $net] ne ""
                 && (![on_scan_wire $net] || [pin_slew $pin] > 0.75)} {
             dict lappend nets [$net getName] $pin
         }
@@ -623,7 +653,12 @@ proc split_slow_nets {nets} {
             set load_y [expr {$load_y + $y / [llength $pins]}]
         }
         set path [clear_path $driver_x $driver_y $load_x $load_y]
-        add_buffer split $split_cell $name $pins {*}[lindex $path [expr {[llength $path] / 2}]]
+        if {[$net getSigType] eq "CLOCK"} {
+            set buffer [add_buffer split $::repeater_cell $name $pins {*}[lindex $path [expr {[llength $path] / 2}]]]
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+        } else {
+            add_buffer split $split_cell $name $pins {*}[lindex $path [expr {[llength $path] / 2}]]
+        }
         puts "slow net $name: [llength $pins] inputs behind a buffer"
     }
 }
