@@ -28,6 +28,7 @@ help:
 	@echo "checks:     fourstate fourstate-netlist"
 	@echo "CI:         ci ci-flow check-floorplan-ci"
 	@echo "sign-off:   signoff"
+	@echo "hand-off:   handoff handoff-cases"
 
 # Matcher partition
 # Each stage depends on a stamp that changes only when the content of its
@@ -328,6 +329,137 @@ sram-pin-slew: $(correlator_build)/6_final.odb $(correlator_build)/6_final.v
 			sta -no_init -no_splash -exit scripts/sram_pin_slew.tcl > build/sram_pin_slew/$$corner.log 2>&1 || exit 1; \
 		grep -v '^Warning' build/sram_pin_slew/$$corner.log; \
 	done
+
+# Hand-off views
+# Views of both levels for the integrator, from the routed databases, into
+# build/handoff. make handoff reads every view back, and handoff-cases
+# requires each read-back check to fail its bad inputs under tests/cases.
+.PHONY: handoff handoff-cases
+
+handoff := build/handoff
+handoff_work := build/handoff_work
+handoff_openroad = openroad -threads $(threads) -no_init -exit -log
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
+# Per level: LEF files of the stream, cell layouts merged in by name, fill
+# rules and the slow-corner libraries that the SDC sessions read
+handoff_lefs_matcher := $(sky130hd_platform)/lef/sky130_fd_sc_hd.tlef $(sky130hd_platform)/lef/sky130_fd_sc_hd_merged.lef
+handoff_lefs_correlator := $(handoff_lefs_matcher) $(abspath $(correlator_sram_lef)) $(abspath $(correlator_matcher_lef))
+handoff_cells_matcher := $(sky130hd_platform)/gds/sky130_fd_sc_hd.gds
+handoff_cells_correlator := $(sky130hd_platform)/gds/sky130_fd_sc_hd.gds \
+	$(correlator_sram_kit)/gds/$(correlator_sram_name).gds $(handoff)/matcher/matcher.gds
+handoff_fill_matcher := $(handoff_work)/matcher/fill.json
+handoff_fill_correlator := $(sky130hd_platform)/fill.json
+handoff_slow_libs_matcher := $(slow_lib)
+handoff_slow_libs_correlator := $(slow_lib) $(correlator_matcher_views)/matcher_ss.lib $(correlator_sram_lib)
+
+# The platform's .lyt has no entry for the fill layers, and KLayout then
+# streams fill to layers of its own numbering (met2 fill on 7/28). The
+# run-time copy maps each metal's fill to its fill datatype.
+handoff_fill_map := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+
+# The partition routes met1 to met4 only, so its fill stops at met4.
+$(handoff_work)/matcher/fill.json: $(sky130hd_platform)/fill.json
+	@mkdir -p $(dir $@)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; json.dump(rules, open(sys.argv[2], "w"), indent=4)' $< $@
+
+# Extraction, fill and stream, netlists and constraints of one level
+# Extraction and fill each run in a session of their own, since both change
+# the database. The SDC sessions read it as sign-off does at ss, with the
+# max extraction and propagated clocks.
+define handoff_level
+$(handoff)/$(1)/$(1)_min.spef $(handoff)/$(1)/$(1)_nom.spef $(handoff)/$(1)/$(1)_max.spef &: \
+		build/$(1)/6_final.odb flow/handoff/extract.tcl
+	@mkdir -p $(handoff)/$(1) $(handoff_work)/$(1)
+	DB=build/$(1)/6_final.odb SPEF_PREFIX=$(handoff)/$(1)/$(1) \
+		$(handoff_openroad) $(handoff_work)/$(1)/extract.log flow/handoff/extract.tcl
+
+$(handoff)/$(1)/$(1).gds: build/$(1)/6_final.odb flow/handoff/fill.tcl \
+		$(handoff_fill_$(1)) $(filter $(handoff)/%,$(handoff_cells_$(1)))
+	@mkdir -p $(handoff)/$(1) $(handoff_work)/$(1)
+	DB=build/$(1)/6_final.odb FILL_RULES=$(handoff_fill_$(1)) FILL_DEF=$(handoff_work)/$(1)/6_fill.def \
+		$(handoff_openroad) $(handoff_work)/$(1)/fill.log flow/handoff/fill.tcl
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(handoff_lefs_$(1)),<lef-files>$(lef)</lef-files>)|' \
+		-e "s|layer_map('|layer_map($(handoff_fill_map)'|" \
+		$(sky130hd_platform)/sky130hd.lyt > $(handoff_work)/$(1)/klayout.lyt
+	klayout -zz -rd design_name=$(1) -rd in_def=$(handoff_work)/$(1)/6_fill.def \
+		-rd in_files="$(handoff_cells_$(1))" -rd seal_file="" \
+		-rd out_file=$$@ -rd tech_file=$(handoff_work)/$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(handoff_work)/$(1)/gds.log
+
+$(handoff)/$(1)/$(1).v: build/$(1)/6_final.v
+	@mkdir -p $(handoff)/$(1)
+	cp $$< $$@
+
+$(handoff)/$(1)/$(1)_pg.v: build/$(1)/6_final_pg.v
+	@mkdir -p $(handoff)/$(1)
+	cp $$< $$@
+
+$(handoff)/$(1)/$(1)_func.sdc $(handoff)/$(1)/$(1)_shift.sdc &: build/$(1)/6_final.odb \
+		$(handoff)/$(1)/$(1)_max.spef flow/$(1)/$(1).sdc flow/handoff/sdc.tcl $(handoff_slow_libs_$(1))
+	for mode in func shift; do \
+		DB=build/$(1)/6_final.odb LIBS="$(handoff_slow_libs_$(1))" SPEF=$(handoff)/$(1)/$(1)_max.spef \
+			MODE=$$$$mode SDC=flow/$(1)/$(1).sdc OUT=$(handoff)/$(1)/$(1)_$$$$mode.sdc \
+			$(handoff_openroad) $(handoff_work)/$(1)/sdc_$$$$mode.log flow/handoff/sdc.tcl || exit 1; \
+	done
+endef
+$(foreach level,matcher correlator,$(eval $(call handoff_level,$(level))))
+
+# Partition views, as the top reads them
+handoff_matcher_views := $(addprefix $(handoff)/matcher/,matcher.lef matcher_ss.lib matcher_tt.lib matcher_ff.lib)
+$(handoff_matcher_views): $(handoff)/matcher/%: $(matcher_views)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(handoff)/matcher/matcher_budgets.csv: flow/matcher/matcher.sdc signoff/matcher.toml flow/handoff/handoff.sh
+	@mkdir -p $(dir $@)
+	flow/handoff/handoff.sh budgets flow/matcher/matcher.sdc signoff/matcher.toml > $@
+
+# Top abstract and timing models, one corner per session, each corner with
+# its own extraction: max at ss, nom at tt and min at ff
+handoff_correlator_views := $(handoff)/correlator/correlator.lef \
+	$(addprefix $(handoff)/correlator/,correlator_ss.lib correlator_tt.lib correlator_ff.lib)
+$(handoff_correlator_views) &: build/correlator/6_final.odb $(handoff)/correlator/correlator_min.spef \
+		$(handoff)/correlator/correlator_nom.spef $(handoff)/correlator/correlator_max.spef \
+		flow/handoff/views.tcl flow/correlator/correlator.sdc $(correlator_sram_lib) \
+		$(addprefix $(correlator_matcher_views)/,matcher_ss.lib matcher_tt.lib matcher_ff.lib)
+	@mkdir -p $(handoff_work)/correlator
+	for corner in ss:ss_100C_1v60:max tt:tt_025C_1v80:nom ff:ff_n40C_1v95:min; do \
+		IFS=: read name kit extraction <<< "$$corner"; \
+		DB=build/correlator/6_final.odb CORNER=$$name SPEF=$(handoff)/correlator/correlator_$$extraction.spef \
+			LIBS="$(lib_dir)/sky130_fd_sc_hd__$$kit.lib $(correlator_matcher_views)/matcher_$$name.lib $(correlator_sram_lib)" \
+			VIEWS=$(handoff)/correlator $(handoff_openroad) $(handoff_work)/correlator/views_$$name.log \
+			flow/handoff/views.tcl || exit 1; \
+	done
+
+$(handoff)/correlator/htree.tcl: flow/correlator/htree.tcl
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Flat timing across both levels comes from make flat-timing, which this
+# target does not run.
+handoff_flat := summary_ss.txt summary_ff.txt paths_ss.rpt paths_ff.rpt boundary_ss.txt boundary_ff.txt
+$(addprefix $(handoff)/correlator/flat_timing/,$(handoff_flat)): $(handoff)/correlator/flat_timing/%: build/flat_timing/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix build/flat_timing/,$(handoff_flat)):
+	@test -f $@ || { echo "$@ is missing: make flat-timing writes it"; exit 1; }
+
+handoff_views := $(foreach level,matcher correlator,$(addprefix $(handoff)/$(level)/$(level), \
+	.gds .v _pg.v _min.spef _nom.spef _max.spef _func.sdc _shift.sdc)) \
+	$(handoff_matcher_views) $(handoff)/matcher/matcher_budgets.csv $(handoff_correlator_views) \
+	$(handoff)/correlator/htree.tcl $(addprefix $(handoff)/correlator/flat_timing/,$(handoff_flat))
+
+# The manifest is written after the read-back, with its result, and the
+# target then fails if any check failed.
+handoff: $(handoff_views) handoff-cases
+	status=0; flow/handoff/handoff.sh readback || status=$$?; \
+		flow/handoff/handoff.sh manifest $(handoff)/MANIFEST.txt $$status; exit $$status
+
+handoff-cases:
+	flow/handoff/handoff.sh cases
 
 # Continuous integration
 # The matcher runs through placement under build/ci, with its checks.
