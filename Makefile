@@ -375,14 +375,16 @@ $(handoff)/$(1)/$(1)_min.spef $(handoff)/$(1)/$(1)_nom.spef $(handoff)/$(1)/$(1)
 	DB=build/$(1)/6_final.odb SPEF_PREFIX=$(handoff)/$(1)/$(1) \
 		$(handoff_openroad) $(handoff_work)/$(1)/extract.log flow/handoff/extract.tcl
 
-$(handoff)/$(1)/$(1).gds: build/$(1)/6_final.odb flow/handoff/fill.tcl \
+$(handoff_work)/$(1)/klayout.lyt: $(sky130hd_platform)/sky130hd.lyt
+	@mkdir -p $(handoff_work)/$(1)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(handoff_lefs_$(1)),<lef-files>$(lef)</lef-files>)|' \
+		-e "s|layer_map('|layer_map($(handoff_fill_map)'|" $$< > $$@
+
+$(handoff)/$(1)/$(1).gds: build/$(1)/6_final.odb flow/handoff/fill.tcl $(handoff_work)/$(1)/klayout.lyt \
 		$(handoff_fill_$(1)) $(filter $(handoff)/%,$(handoff_cells_$(1)))
 	@mkdir -p $(handoff)/$(1) $(handoff_work)/$(1)
 	DB=build/$(1)/6_final.odb FILL_RULES=$(handoff_fill_$(1)) FILL_DEF=$(handoff_work)/$(1)/6_fill.def \
 		$(handoff_openroad) $(handoff_work)/$(1)/fill.log flow/handoff/fill.tcl
-	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(handoff_lefs_$(1)),<lef-files>$(lef)</lef-files>)|' \
-		-e "s|layer_map('|layer_map($(handoff_fill_map)'|" \
-		$(sky130hd_platform)/sky130hd.lyt > $(handoff_work)/$(1)/klayout.lyt
 	klayout -zz -rd design_name=$(1) -rd in_def=$(handoff_work)/$(1)/6_fill.def \
 		-rd in_files="$(handoff_cells_$(1))" -rd seal_file="" \
 		-rd out_file=$$@ -rd tech_file=$(handoff_work)/$(1)/klayout.lyt -rd layer_map="" \
@@ -458,7 +460,8 @@ handoff: $(handoff_views) handoff-cases
 	status=0; flow/handoff/handoff.sh readback || status=$$?; \
 		flow/handoff/handoff.sh manifest $(handoff)/MANIFEST.txt $$status; exit $$status
 
-handoff-cases:
+# The cases read the partition's .lyt copy for its fill layers.
+handoff-cases: $(handoff_work)/matcher/klayout.lyt
 	flow/handoff/handoff.sh cases
 
 # Continuous integration

@@ -60,37 +60,39 @@ EOF
 cases() {
     local work=build/handoff_work/cases
     mkdir -p $work
-    "$python" tests/cases/handoff_block_gds.py $work/handoff_block.gds
-    local check lef lib expected log status
-    while read -r check lef lib expected; do
-        log=$work/${check}_${lef}_${lib}.log
+    "$python" tests/cases/handoff_block_gds.py $work/handoff_block.gds 41/28
+    "$python" tests/cases/handoff_block_gds.py $work/handoff_stock_fill.gds 7/28
+    local check lef view expected log status
+    while read -r check lef view expected; do
+        log=$work/${check}_${lef}_${view}.log
         status=0
         if [ "$check" = readback ]; then
-            CELL=handoff_block LEFS=tests/cases/$lef.lef LIB=tests/cases/$lib.lib WORK=$work \
+            CELL=handoff_block LEFS=tests/cases/$lef.lef LIB=tests/cases/$view.lib WORK=$work \
                 timeout 300 openroad -threads 4 -no_init -exit flow/handoff/readback.tcl > "$log" 2>&1 || status=$?
         else
-            timeout 300 "$python" flow/handoff/check_gds.py $work/handoff_block.gds tests/cases/$lef.lef \
-                "$FLOW_HOME/platforms/sky130hd/sky130hd.lyt" handoff_block > "$log" 2>&1 || status=$?
+            timeout 300 "$python" flow/handoff/check_gds.py $work/$view.gds tests/cases/$lef.lef \
+                build/handoff_work/matcher/klayout.lyt handoff_block met1,met2,met3,met4 > "$log" 2>&1 || status=$?
         fi
         if ! grep -qF -- "$expected" "$log"; then
             cat "$log"
-            echo "handoff-cases: $check of $lef and $lib ended with status $status, without '$expected'"
+            echo "handoff-cases: $check of $lef and $view ended with status $status, without '$expected'"
             exit 1
         fi
         if [ $status -ne "$([ "${expected%% *}" = PASS ] && echo 0 || echo 1)" ]; then
             cat "$log"
-            echo "handoff-cases: $check of $lef and $lib ended with status $status"
+            echo "handoff-cases: $check of $lef and $view ended with status $status"
             exit 1
         fi
-        echo "case $check $lef $lib, as expected: $expected"
+        echo "case $check $lef $view, as expected: $expected"
     done <<'EOF'
 readback handoff_block handoff_block PASS handoff_block read back
 readback handoff_block handoff_cell_renamed FAIL handoff_block: no cell of that name in the Liberty
 readback handoff_pin_renamed handoff_block FAIL pin data_result: not linked in the wrapper
 readback handoff_block handoff_no_arcs FAIL handoff_block: no timing arcs in the Liberty
-gds handoff_block - PASS build/handoff_work/cases/handoff_block.gds: top cell handoff_block
-gds handoff_size - FAIL bounding box
-gds handoff_pin_renamed - FAIL pin data_result: no label
+gds handoff_block handoff_block PASS build/handoff_work/cases/handoff_block.gds: top cell handoff_block
+gds handoff_size handoff_block FAIL bounding box
+gds handoff_pin_renamed handoff_block FAIL pin data_result: no label
+gds handoff_block handoff_stock_fill FAIL fill: 1 shapes on 7/28
 EOF
 }
 
@@ -134,18 +136,18 @@ readback() {
 # stage that wrote that file and the step of this target that made the copy.
 origin() {
     local level=${1%%/*} file=${1#*/}
-    local final="build/$level/6_final.odb,final-$level (flow/$level/final.tcl)"
+    local final=build/$level/6_final.odb stage="final-$level (flow/$level/final.tcl)"
     case $file in
-        $level.gds) echo "$final,density_fill (flow/handoff/fill.tcl) and def2stream.py" ;;
+        $level.gds) echo "$final,$stage,density_fill (flow/handoff/fill.tcl) and def2stream.py" ;;
         matcher.lef | matcher_??.lib) echo "build/matcher/views/$file,abstract-matcher (flow/matcher/abstract.tcl),copy" ;;
-        correlator.lef) echo "$final,write_abstract_lef (flow/handoff/views.tcl)" ;;
-        correlator_ss.lib) echo "$final with correlator_max.spef,write_timing_model (flow/handoff/views.tcl)" ;;
-        correlator_tt.lib) echo "$final with correlator_nom.spef,write_timing_model (flow/handoff/views.tcl)" ;;
-        correlator_ff.lib) echo "$final with correlator_min.spef,write_timing_model (flow/handoff/views.tcl)" ;;
-        $level.v) echo "build/$level/6_final.v,final-$level (flow/$level/final.tcl),copy" ;;
-        ${level}_pg.v) echo "build/$level/6_final_pg.v,final-$level (flow/$level/final.tcl),copy" ;;
-        ${level}_???.spef) echo "$final,extract_parasitics (flow/handoff/extract.tcl)" ;;
-        ${level}_*.sdc) echo "$final with flow/$level/$level.sdc,write_sdc (flow/handoff/sdc.tcl)" ;;
+        correlator.lef) echo "$final,$stage,write_abstract_lef (flow/handoff/views.tcl)" ;;
+        correlator_ss.lib) echo "$final with correlator_max.spef,$stage,write_timing_model (flow/handoff/views.tcl)" ;;
+        correlator_tt.lib) echo "$final with correlator_nom.spef,$stage,write_timing_model (flow/handoff/views.tcl)" ;;
+        correlator_ff.lib) echo "$final with correlator_min.spef,$stage,write_timing_model (flow/handoff/views.tcl)" ;;
+        $level.v) echo "build/$level/6_final.v,$stage,copy" ;;
+        ${level}_pg.v) echo "build/$level/6_final_pg.v,$stage,copy" ;;
+        ${level}_???.spef) echo "$final,$stage,extract_parasitics (flow/handoff/extract.tcl)" ;;
+        ${level}_*.sdc) echo "flow/$level/$level.sdc on $final with ${level}_max.spef,$stage,write_sdc (flow/handoff/sdc.tcl)" ;;
         htree.tcl) echo "flow/correlator/htree.tcl,htree-correlator stage script,copy" ;;
         matcher_budgets.csv) echo "flow/matcher/matcher.sdc and signoff/matcher.toml,repository files,flow/handoff/handoff.sh budgets" ;;
         flat_timing/*) echo "build/$file,flat-timing (scripts/flat_timing.sh),copy" ;;
@@ -157,7 +159,7 @@ manifest() {
     local out=$1 status=$2 folder commit changed file source
     folder=$(dirname "$out")
     commit=$(git rev-parse HEAD)
-    changed=$(git diff --name-only HEAD -- Makefile flow rtl scripts signoff designs | tr '\n' ' ')
+    changed=$(git diff --name-only HEAD -- Makefile flow rtl scripts signoff designs | paste -s -d ' ')
     {
         echo "# Written by flow/handoff/handoff.sh"
         echo

@@ -1,4 +1,4 @@
-"""Layout of the hand-off read-back cases: the block of handoff_block.lef with its pin labels."""
+"""Layout of the hand-off read-back cases: the block of handoff_block.lef with its pin labels and one fill square on the given layer."""
 
 import sys
 
@@ -16,5 +16,11 @@ pins = [("clk_bx", 69, db.DBox(9.93, 9.5, 10.07, 10)),
 for name, layer, box in pins:
     top.shapes(layout.layer(layer, 16)).insert(box)
     top.shapes(layout.layer(layer, 5)).insert(db.DText(name, box.center().x, box.center().y))
+
+# Fill in a cell of its own, as KLayout streams it from a DEF
+fill = layout.create_cell("handoff_block_DEF_FILL")
+layer, datatype = (int(number) for number in sys.argv[2].split("/"))
+fill.shapes(layout.layer(layer, datatype)).insert(db.DBox(5, 2, 7, 4))
+top.insert(db.CellInstArray(fill.cell_index(), db.Trans()))
 
 layout.write(sys.argv[1])
