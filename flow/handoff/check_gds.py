@@ -1,4 +1,4 @@
-"""GDS of a hardened level against its LEF abstract: top cell, outline and pin labels."""
+"""GDS of a hardened level against its LEF abstract: top cell, outline, pin labels and fill layers."""
 
 import re
 import sys
