@@ -53,7 +53,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# write_timing_model folds the driving cell into every arc, so the sessions
+# that write the block's timing views set timing_views and get none.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports lct*]
 

@@ -93,9 +93,13 @@ set south_sram_top [snap_up [expr {60.0 + $sram_height}] $grid_y]
 set south_sram [expr {$south_sram_top - $sram_height}]
 set north_sram [snap_down [expr {$die_height - 60.0 - $sram_height}] $grid_y]
 
+# The rows stop one row and two sites short of the die edge. With rows up to
+# the edge, the cells' n-well stood 0.19 um outside the die at the west and
+# east and the met1 rails 0.24 um at the south and north, so the GDS was
+# larger than the block's abstract.
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list $grid_x $grid_y [expr {$die_width - $grid_x}] [expr {$die_height - $grid_y}]]
 source $platform/make_tracks.tcl
 puts [format "die %.2f x %.2f um, partitions %.2f x %.2f um" $die_width $die_height $matcher_width $matcher_height]
 puts [format "input region %.2f um high, bands %.2f and %.2f um, middle channel %.2f um" \

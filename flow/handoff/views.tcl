@@ -6,8 +6,9 @@ foreach lib $::env(LIBS) {
 }
 read_spef $::env(SPEF)
 
-# Functional mode, with the clock trees as built
+# Functional mode, with the clock trees as built and no driving cell
 set ::clock_tree_built 1
+set ::timing_views 1
 set ::env(SIGNOFF_MODE) func
 read_sdc flow/correlator/correlator.sdc
 set_propagated_clock [all_clocks]
