@@ -259,4 +259,61 @@ has run on its result:
 The five pins left are on u_matcher0's scan_out net (the partition's
 output, a diode at the wire's far end, and a split buffer; 1.62 to 1.64 ns)
 and on one SRAM clock branch between two repeaters (eco_repeater2745/A
-1.46 ns, eco_repeater2746/X 1.23 ns). Both are open (signoff/pending).
+1.46 ns, eco_repeater2746/X 1.23 ns).
+
+Scan wire diodes and branch segments
+------------------------------------
+
+Both were read on that stage's database. The scan_out net of u_matcher0
+(net304) ran from the partition pin at (1454.8, 647.6) to a diode,
+ANTENNA_1743, at (1312.8, 191.8): 1,043 um of wire, 0.204 pF. The route
+stage had placed that diode beside the first of the old repeaters. Round 1
+took the repeaters out and put new ones on another path, but the diode
+stayed on the net, so the partition's weak output drove the whole stretch
+back to it. The branch segment from eco_repeater2746 (1081.7, 469.1) to
+eco_repeater2745 (1077.1, 974.8) spans 505 um along the input region's
+east strip, but its wire was 2,544 um long (met3 1,209, met4 815, met2
+476, met1 44) with 0.470 pF. In the build of record the same segment was
+routed in 648 um. The round's incremental routing got what the strip had
+left.
+
+The stage now takes the route stage's diodes off a scan wire's old chain
+when it rebuilds the wire (the next round's antenna check places new ones
+beside the new repeaters), and splits a clock branch segment between the
+branch buffer and the repeaters, or between two repeaters, with a clkbuf_8
+when an input on it comes within 10% of the slew limit (commit 961133c).
+A tree's own nets are never split, since that would skew its sinks. The
+stage was run once more from the same 5_route.odb in a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clkbuf_8 at clock pins (0da2c3d)
+     - with diodes off scan wires and segment splits (961133c)
+   * - diodes taken off the rebuilt scan wires
+     - 0
+     - 1 (ANTENNA_1743 on net304)
+   * - scan_out[0] wire at ss, from round 2 on
+     - 1.448 to 1.810 ns, rebuilt in round 4
+     - 0.978 to 1.000 ns
+   * - clock segments split
+     - none
+     - eco_repeater_net2746 and eco_repeater_net2741, round 2
+   * - rounds
+     - 6
+     - 5, then a last check with nothing to do
+   * - pins over the slew limit at ss (stage report)
+     - 5, worst 1.64 ns
+     - 0
+   * - antenna nets, router markers
+     - 0, 0
+     - 0, 0
+   * - setup at ss, hold at ff (stage extraction)
+     - +1.513 ns, +0.045 ns
+     - +1.605 ns, +0.003 ns
+
+The worst hold path at ff is now a scan path between two SRAM access
+registers on different branches (u_sram2 to u_sram0, +0.003 ns). The hold
+repair runs only on a negative slack, so it left that margin as it was.
+The build of record's sign-off judged the result (runs/build_of_record.rst).
