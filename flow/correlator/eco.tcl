@@ -759,14 +759,17 @@ route_edits 1
 # The repeaters move the SRAMs' clocks, and the buffers add delay, so hold
 # is repaired on the extracted result of the round before. repair_timing
 # sees no parasitics on the nets that it creates itself, so it keeps
-# 0.05 ns of margin.
+# 0.05 ns of margin. It runs whenever the worst hold slack is under
+# hold_floor: one stage run ended at +0.003 ns, which a picosecond of
+# difference in sign-off's own timing would break.
+set hold_floor 0.01
 extract_corners
 report_stage 5_3_eco_round_1
 for {set round 2} {$round <= 6} {incr round} {
     set antennas [antenna_violations $round]
     set hold [tcl::mathfunc::min {*}[lmap corner {ss ff} {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
     set slow_nets [slow_nets [limit_violators 0.675]]
-    if {![llength $antennas] && $hold >= 0.0 && ![slow_scan_wires] && ![dict size $slow_nets]
+    if {![llength $antennas] && $hold >= $hold_floor && ![slow_scan_wires] && ![dict size $slow_nets]
             && ($round > 2 || ![dict size $repeated_branches])} {
         break
     }
@@ -777,7 +780,7 @@ for {set round 2} {$round <= 6} {incr round} {
     }
     repair_scan_wires
     split_slow_nets $slow_nets
-    if {$hold < 0.0} {
+    if {$hold < $hold_floor} {
         repair_timing -hold -hold_margin 0.05
     }
     fix_antennas $antennas
