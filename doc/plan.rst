@@ -340,6 +340,13 @@ tracks over a partition free, against 69 wires for each east chamber (a
 the bands or the middle channel, which have room for them. The grid is fed
 only at the west and east die edges, where the chip grid meets the block.
 
+The top's rows stop one row (2.72 um) short of the south and north edges
+and two sites (0.92 um) short of the west and east edges. Cells reach
+0.19 um past their boundary in n-well, and the met1 rails 0.24 um past
+the row edge, so with rows up to the die edge the layout was larger than
+the block's abstract. The partition has its own margins of 2 rows and 12
+sites.
+
 Clocking
 --------
 
