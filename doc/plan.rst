@@ -392,7 +392,7 @@ delay at ff, which is close to the whole 8% hold-buffer allowance of the
 top. The chip's clock distribution must therefore deliver the deserializers'
 clock balanced to this block's port register arrival, and the block's
 insertion delay is handed over with its views for that purpose. The build
-of record (commit 49e7996, scripts/flat_timing.tcl, boundary_ss.txt and
+of record (commit f67bcd5, scripts/flat_timing.tcl, boundary_ss.txt and
 boundary_ff.txt) gives these clk_bx arrivals from the pin, with the 5%
 early and late derates:
 
@@ -405,12 +405,12 @@ early and late derates:
      - ff early / mean / late (ns)
    * - taking the chamber inputs
      - 1,033
-     - 2.050 / 3.371 / 3.674
-     - 0.832 / 1.319 / 1.431
+     - 2.060 / 3.368 / 3.677
+     - 0.812 / 1.318 / 1.429
    * - LCT outputs
      - 128
-     - 3.844 / 4.094 / 4.383
-     - 1.464 / 1.562 / 1.680
+     - 3.813 / 4.070 / 4.413
+     - 1.449 / 1.553 / 1.682
 
 The branches of the SRAMs, the clock gates and the rest of the input region
 start beside the root in the south band, where their balancing delay stages

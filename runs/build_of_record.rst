@@ -1,64 +1,69 @@
 Build of record
 ===============
 
-The build of record is one ``make signoff`` at commit 49e7996, at four
-threads, in a fresh clone with build/ linked to an empty folder. It
-reached 49e7996 in two steps. The clone was made at 16e8fe9 and ``make
-signoff`` ran there from an empty build/: it built and signed off the
-matcher and built the top through routing, and the top's ECO stage then
-stopped in its fourth round (below). The fix (eco.tcl, and the sign-off
-driver) is 49e7996. The same clone was moved to 49e7996 and ``make
-signoff`` run again. No input of any stage up to the top's routing had
-changed, so those stages were kept by their content stamps, and the ECO
-stage and everything after it ran anew.
+The build of record is one ``make signoff`` of commit f67bcd5 in a fresh
+clone, with build/ linked to an empty folder, at four threads. It ran from
+start to end in one go (1 h 44 min on 15 cores) and ended with
+``signoff: 14 passed, 0 failed``. Both levels give SIGNOFF PASS. Release
+1.0 is this commit, and its release runs and hand-off views were made on
+this build (runs/release.rst).
 
-Repeatability
--------------
+The clone lay outside the project's usual parent folder, so sign-off's
+lock check found no locked limits to compare against and said N/A in this
+run. The release runs, made in a second checkout of the same commit on
+the same build folder, compared them and passed the lock check.
 
-The clean rebuild of the previous session did not repeat the development
-build (partition mean insertion 1.563 against 1.565 ns). Stage by stage,
-the partition's databases were equal up to 3_scan.odb and differed from
-4_cts.odb on, with identical inputs. The two cts logs differed in one
-line: optimize_mirroring after the tree's repair mirrored 2,830 cells in
-one run and 2,829 in the other. Run again on the same 3_scan.odb at four
-threads it gave 2,829 or 2,830; at one thread, 2,830 twice. Setting one
-thread for that command alone did not help, and the same command on a
-database written just before it and read back gave 2,829 in ten runs out
-of ten, at one or four threads. The result therefore depends on state that
-the multi-threaded repair leaves in memory, not on the database. The
-command saved 1.2% of wire length and was taken out of
-flow/matcher/cts.tcl (commit 16e8fe9). The top's later stages now also
-hash the partition's and the SRAM's timing views into their stamps.
+Stages
+------
 
-To check the fix, a second fresh clone (repeat) ran ``make signoff`` at
-16e8fe9 beside the first. Both gave byte-identical 4_cts.odb, 5_route.odb,
-6_final.odb, 6_final.v and 6_final.def for the partition, identical views
-(matcher.lef, matcher_ss.lib, matcher_ff.lib, matcher_clock.txt) and
-identical top databases from 1_synth.v through 5_route.odb. The partition
-SPEFs differ only in their ``*DATE`` line. Both ECO stages stopped at the
-same point with the same message. A third fresh clone at 49e7996, started
-from an empty build/, gave the same partition databases again; its top was
-still running when this record was written.
+.. list-table::
+   :header-rows: 1
 
-ECO stage at 16e8fe9
---------------------
+   * - Step of ``make signoff``
+     - Time (s)
+     - Result
+   * - matcher layout, through its views and GDS
+     - 2,242
+     - pass
+   * - correlator layout, through the ECO stage and GDS
+     - 3,345
+     - pass; ECO: 5 rounds, then 0 nets over the antenna ratio and 0
+       router markers
+   * - matcher checks (floorplan rules, scan shift, hold buffers, sign-off),
+       beside the top's layout
+     - 5 to 196 each
+     - pass
+   * - correlator sign-off, scan shift and flat timing, side by side
+     - 709, 835, 558
+     - pass
+   * - floorplan rules, hold buffers, clock report of the top; IR sum;
+       four-state simulations
+     - under 80 each
+     - pass
+
+The matcher's figures equal those of the previous build of record at
+49e7996 (setup +1.5407 ns, hold +0.0496 ns, 10,388 placed cells, 9.31 mW),
+whose partition inputs are unchanged, so that build was repeated.
+
+ECO stage
+---------
+
+Round 0 found 111 nets over the antenna ratio, rebuilt the four scan_out
+wires of the partitions (one diode on u_matcher3's old wire taken out),
+gave the four SRAM clock branches 2 or 3 repeaters each and buffered
+three partition outputs at their pins. The SRAM clock repeaters made
+those clocks later, and after round 1 hold was -0.388 ns at ff and -0.928
+ns at ss. Round 2 took delay stages out of the three SRAM clock branches
+(0.56 to 0.74 ns) to balance them again, as the stage is written to do.
+Rounds 3 to 5 repaired the last antenna nets. The stage's last report:
 
 ::
 
-   ECO round 4: 0 nets over the antenna ratio
-   scan_out[0]: 1.761 ns from the partition pin at ss
-   u_matcher0/scan_out: 4 repeaters removed, 2 placed over 850 um
-   Error: eco.tcl, 698 invalid command name "NULL"
-
-Rounds 2 and 3 had split slow nets on u_matcher0's scan_out wire with
-buffers on the path clear of the macros, which pushed the wire past its
-1.75 ns budget. Round 4 rebuilt the wire, which took those nets out, and
-then tried to split a net from the list made before the rebuild. The
-stage now leaves a scan_out wire under the slew limit to its own repeaters
-and skips any listed net that the rebuild took out. The sign-off driver
-had also run the failed ECO stage again for each later check of the top
-(scan shift, hold buffers), an hour each; a level whose layout fails now
-has its other checks counted as failed without running.
+   ECO round final: 0 nets over the antenna ratio
+   ss setup: worst slack 1.543 ns, total negative slack 0.000 ns
+   ff hold: worst slack 0.052 ns, total negative slack 0.000 ns
+   ss hold: worst slack 0.319 ns, total negative slack 0.000 ns
+   ff setup: worst slack 4.702 ns, total negative slack 0.000 ns
 
 Results
 -------
@@ -71,46 +76,37 @@ Results
    * - matcher layout, floorplan rules, scan shift, hold buffers
      - pass; 129 hold buffers, 1,291 um2, 1.23% of the cell area
    * - matcher sign-off
-     - SIGNOFF PASS, 28 checks; goals 2 of 2 (outline 215,096 um2); setup
-       +1.541 ns at ss, hold +0.050 ns at ff; 10,388 placed cells,
-       105,340 um2; power 9.31 mW; IR 0.008%
-   * - top layout (ECO: 6 rounds, 0 antenna nets, 0 router markers)
-     - pass
+     - SIGNOFF PASS, 28 checks (lock N/A, see above); goals 2 of 2
+       (outline 215,096 um2); setup +1.541 ns at ss, hold +0.050 ns at ff;
+       9,646 cells after synthesis, 10,388 placed, 105,340 um2 of cells,
+       53.0% utilization; power 9.31 mW; IR drop 0.008%
    * - top floorplan rules, scan shift (8 chains), clock report
-     - pass; insertion 3.915 ns and skew 0.337 ns at placement estimates
+     - pass; insertion 3.905 ns, skew 0.409 ns and tap spread 10.1 ps
+       at placement estimates
    * - top hold buffers
-     - 27 cells, 265 um2, 0.17%
+     - 26 cells, 260 um2, 0.16% of the cell area
    * - top sign-off
-     - SIGNOFF FAIL, 29 passed, electrical failed; goals 4 of 4 (outline
-       3,036,572 um2, latency, throughput); setup +1.405 ns at ss, hold
-       +0.067 ns at ff; port skew 0.226 ns; 11,211 placed cells, 160,159
-       um2; power 85.20 mW; IR 0.252%; drc, lvs, antenna, routing pass
-   * - flat timing, ss and ff, four contexts
-     - pass (runs/partition_input_hold.rst)
+     - SIGNOFF PASS, 30 checks (lock N/A, see above); goals 4 of 4
+       (outline 3,036,572 um2, latency 12 cycles, 8 LCTs per BX); setup
+       +1.501 ns at ss, hold +0.053 ns at ff; port skew 0.237 ns; 11,471
+       placed cells, 160,847 um2; 41,106 cells over all levels; worst
+       slew 0.520 ns at ss (u_sram1 addr1[4]); power 84.84 mW; IR drop
+       0.252% VPWR, 0.243% VGND; drc, lvs, antenna and routing pass
+   * - flat timing, ss and ff, four partition contexts
+     - pass: worst setup +1.528 ns at ss (top only), worst hold +0.038 ns
+       at ff (top only), +0.050 ns inside each partition; every
+       partition budget met; tap spread 32.1 ps, insertion 3.560 ns over
+       8,522 registers, skew 0.482 ns; LCT outputs timed from the clk_bx
+       pin +1.153 ns
    * - IR drop summed over both levels
-     - pass: 0.261% power, 0.252% ground (top 0.252% and 0.244%, matcher 0.008%)
+     - pass: 0.261% power, 0.251% ground
    * - four-state simulations
      - pass (RTL and netlists of both levels; both bad cases fail)
 
-The electrical failure:
-
-::
-
-   fail slew/func/ss_100C_1v60: 58 pins over; worst u_sram2/u_macro/clk1 1.972 ns (at most 0.75), ANTENNA_1743/DIODE 1.611 ns (at most 0.75)
-   fail slew/func/ff_n40C_1v95: 1 pins over; worst u_sram2/u_macro/clk1 0.9288 ns (at most 0.75)
-
-The ECO's own report after its last round lists the same pins. Round 0's
-antenna check found the leaf net of u_sram2's clock tree
-(clknet_1_1__leaf_clk_bx_branch_u_sram2_clocks_clock, into clk1) far over
-the ratio, since the SRAM's pins are given 0.06 um2 of gate. The stage
-gives a clock net as many diodes as its ratio needs, which here was 54, and
-their 53 fF at the end of the leaf wire took the pin to 1.97 ns. Most of
-the other 57 pins are those diodes, and the rest lie on u_matcher0's
-scan_out net (1.58 to 1.61 ns), where the partition's own output drives the
-first stretch of the rebuilt wire and a diode sits at its far end. The
-development build had no such clock net, and its stage run gave no slew
-over the limit. The stage now puts a clkbuf_8 beside a clock pin that
-needs more than four diodes (runs/correlator_eco.rst).
+Every bad case that ``make signoff`` runs beside its checks (scan chain
+broken, hold buffers over, IR over, flat timing input load) failed as it
+should. Figures through the SRAMs rest on their typical-only view and are
+estimates.
 
 SRAM pins
 ---------
@@ -127,46 +123,38 @@ sram-pin-slew`` on the build of record, with the kit's max (ss) and min
      - Worst at ss (ns)
      - Worst at ff (ns)
    * - address, port 0
-     - 0.466 (u_sram3 addr0[5])
-     - 0.211 (u_sram0 addr0[6])
+     - 0.482 (u_sram3 addr0[6])
+     - 0.208 (u_sram3 addr0[6])
    * - address, port 1
-     - 0.622 (u_sram2 addr1[4])
-     - 0.258 (u_sram2 addr1[4])
+     - 0.520 (u_sram1 addr1[4])
+     - 0.220 (u_sram1 addr1[4])
    * - write mask
-     - 0.327 (u_sram3 wmask0[3])
-     - 0.169 (u_sram3 wmask0[3])
+     - 0.435 (u_sram0 wmask0[0])
+     - 0.198 (u_sram0 wmask0[0])
    * - data in
-     - 0.636 (u_sram0 din0[18])
-     - 0.295 (u_sram0 din0[18])
+     - 0.618 (u_sram0 din0[22])
+     - 0.279 (u_sram0 din0[13])
    * - chip select
-     - 0.549 (u_sram2 csb0)
-     - 0.250 (u_sram2 csb0)
+     - 0.619 (u_sram1 csb1)
+     - 0.254 (u_sram1 csb1)
    * - write enable
-     - 0.458 (u_sram3 web0)
-     - 0.206 (u_sram3 web0)
+     - 0.397 (u_sram2 web0)
+     - 0.160 (u_sram2 web0)
    * - clocks
-     - 1.966 (u_sram2 clk1)
-     - 0.924 (u_sram2 clk1)
+     - 0.348 (u_sram2 clk1)
+     - 0.154 (u_sram2 clk1)
 
-So the address and mask pins see up to 0.62 ns at ss and 0.26 ns at ff,
-15 and 6 times the view's limit. The macro's setup and hold at those
-slews are outside its characterised range and stay estimates.
+The address and mask pins see up to 0.52 ns at ss and 0.22 ns at ff, 13
+and 5.5 times the view's limit. The macro's setup and hold at those slews
+are outside its characterised range and stay estimates. The SRAM clock
+pins, at 1.97 ns in the previous build of record, are at 0.35 ns: the ECO
+stage now buffers a clock pin that needs more than four diodes.
 
 Antenna diodes
 --------------
 
-``make diode-classes`` on the build of record: 3,484 diodes, by class other
-(input region and ring node) 2,004 on 301 nets, SRAM pins 707 on 53 nets,
-spine and partition words 552 on 138 nets, scan tree 90 on 7 nets, clocks
-89 on 10 nets, reset tree 42 on 2 nets. The causes are those of the route
-record (runs/correlator_route.rst, Antenna diodes by net class).
-
-``make signoff`` ended with ``signoff: 13 passed, 1 failed``, the one
-being the top's sign-off.
-
-Not run
--------
-
-The clkbuf_8 change of the ECO stage was run on the build of record's
-5_route.odb in a separate folder (runs/correlator_eco.rst), but no sign-off
-has run on its result, and no build of record contains it.
+``make diode-classes`` on the build of record: 3,714 diodes, by class
+other (input region and ring node) 2,513 on 295 nets, SRAM pins 661 on 55
+nets, spine and partition words 387 on 122 nets, scan tree 142 on 8 nets,
+clocks 9 on 3 nets, reset tree 2 on 2 nets. The causes are those of the
+route record (runs/correlator_route.rst, Antenna diodes by net class).

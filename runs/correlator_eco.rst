@@ -212,7 +212,7 @@ Clean builds of 16e8fe9 and 49e7996
 -----------------------------------
 
 The stage ran in the clean builds of this commit range
-(runs/build_of_record.rst). At 16e8fe9 it stopped in round 4 on a
+(runs/build_of_record_49e7996.rst). At 16e8fe9 it stopped in round 4 on a
 slow-net list that named a net which that round's scan_out rebuild had
 taken out; two clean builds stopped at the same line. 49e7996 leaves a
 scan_out wire under the slew limit to its own repeaters and skips such
@@ -315,5 +315,15 @@ stage was run once more from the same 5_route.odb in a folder of its own:
 
 The worst hold path at ff is now a scan path between two SRAM access
 registers on different branches (u_sram2 to u_sram0, +0.003 ns). The hold
-repair runs only on a negative slack, so it left that margin as it was.
-The build of record's sign-off judged the result (runs/build_of_record.rst).
+repair ran only on a negative slack, so it left that margin as it was; it
+now runs below +0.010 ns (commit 9bdf9f5).
+
+Build of record at f67bcd5
+--------------------------
+
+The clean build of f67bcd5 ran the stage on its own routed database (the
+top's rows now stop short of the die edge, so that database differs from
+the one above). It took 5 rounds and ended with 0 antenna nets, 0 router
+markers, setup +1.543 ns at ss and hold +0.052 ns at ff by its own
+extraction; sign-off then found 0 pins over the slew limit and passed
+(runs/build_of_record.rst).

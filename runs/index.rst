@@ -190,7 +190,7 @@ run read.
      -
      - working copy of f0c0d3f
      - correlator_eco.rst
-   * - correlator ECO, fifth run (build of record)
+   * - correlator ECO, fifth run (build of record at f0c0d3f)
      - correlator
      - GDS, SIGNOFF PASS
      - +1.546
@@ -202,7 +202,7 @@ run read.
      - 160,167
      - f0c0d3f (sign-off at dce776a)
      - correlator_eco.rst
-   * - matcher, input minimum -0.1 ns (build of record)
+   * - matcher, input minimum -0.1 ns (build of record at 49e7996)
      - matcher
      - GDS, SIGNOFF PASS
      - +1.541
@@ -213,7 +213,7 @@ run read.
      - 10,388
      - 105,340
      - 16e8fe9 (unchanged at 49e7996)
-     - build_of_record.rst, partition_input_hold.rst
+     - build_of_record_49e7996.rst, partition_input_hold.rst
    * - correlator, ECO stopped in round 4 (two clean builds)
      - correlator
      - ECO (stopped)
@@ -225,8 +225,8 @@ run read.
      -
      -
      - 16e8fe9
-     - build_of_record.rst
-   * - correlator, build of record
+     - build_of_record_49e7996.rst
+   * - correlator, build of record at 49e7996
      - correlator
      - GDS, sign-off (FAIL: electrical, 58 slews)
      - +1.405
@@ -237,4 +237,76 @@ run read.
      - 11,211
      - 160,159
      - 49e7996
+     - build_of_record_49e7996.rst
+   * - correlator ECO stage on the 49e7996 route database, clkbuf_8 at clock pins
+     - correlator
+     - ECO stage (5 pins over the slew limit)
+     - +1.513
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 
+     - 
+     - 0da2c3d
+     - correlator_eco.rst
+   * - correlator ECO stage on the 49e7996 route database, scan wire diodes and segment splits
+     - correlator
+     - ECO stage (0 pins over the slew limit)
+     - +1.605
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 
+     - 
+     - 961133c
+     - correlator_eco.rst
+   * - matcher, build of record (release 1.0)
+     - matcher
+     - GDS, SIGNOFF PASS
+     - +1.541
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 10,388
+     - 105,340
+     - f67bcd5
      - build_of_record.rst
+   * - correlator, build of record (release 1.0)
+     - correlator
+     - GDS, SIGNOFF PASS
+     - +1.501
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 11,471
+     - 160,847
+     - f67bcd5
+     - build_of_record.rst
+   * - matcher, release run
+     - matcher
+     - SIGNOFF PASS with --release
+     - +1.541
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 10,388
+     - 105,340
+     - f67bcd5
+     - release.rst
+   * - correlator, release run
+     - correlator
+     - SIGNOFF PASS with --release
+     - +1.501
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 11,471
+     - 160,847
+     - f67bcd5
+     - release.rst
