@@ -254,6 +254,9 @@ early-matcher: $(matcher_build)/3_place.odb
 # Its stages are in flow/correlator/correlator.mk.
 -include flow/correlator/correlator.mk
 
+# Chamber mask ECO on the routed top (release 1.1)
+-include eco/chamber_mask/eco.mk
+
 # Four-state reset simulation
 # Each bad case removes one reset and must end in a FAIL verdict (status 1),
 # not in a run that could not start (status 2).

@@ -276,3 +276,67 @@ The plan was reviewed again, by reading, against the requirements.
        partition repairs its input hold beside its west pins.
      - scripts/flat_timing.tcl in the four contexts at ss and ff, and
        scripts/hold_buffer_area.tcl on the rebuilt partition
+
+Review of the chamber mask ECO
+------------------------------
+
+The plan's chamber mask ECO (plan, ECO 1) was reviewed in the same way, by
+reading, against the requirements and the whole plan. The functional cases
+(a MASK write in each phase in mid-traffic, clearing it, each reset alone
+with a bit set, an access in the first cycle after each reset, a write next
+to a swap or a delay load, the old refusal of 0x0002) did not fail, because
+MASK uses the existing command path and loads at a BX boundary. The four
+findings concern how the ECO is built and checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Four new clock pins and their wire on a leaf that the tree builder
+       sized for its own sinks make every sink of that leaf later by tens of
+       ps. Sinks whose hold was met by repair with small margin then fail,
+       and none of their nets is a touched net.
+     - serious
+     - The leaf is chosen by query from the 1.0 timing: its sinks must all
+       keep more setup and hold slack at ss and ff than the added delay,
+       and every path through them is timed before and after (plan, ECO 1).
+       Otherwise one new buffer on the parent net, listed as an exception.
+     - eco/chamber_mask/eco.tcl writes the leaf table and the slack before
+       and after (runs/correlator_mask_eco.rst); ECO sign-off setup and
+       hold at ss and ff; make flat-timing-mask
+   * - E2
+     - The configuration bank is clock gated. Flops hung on the bank's
+       gated clock without the MASK write in the gate's enable never load
+       in either phase, while reset and scan still work.
+     - minor
+     - MASK sits behind the bank's gate, whose enable already opens for
+       every register write, as the patched RTL has it; equivalence proves
+       it against the resynthesised patched RTL.
+     - ECO sign-off equiv; ``correlator_tb +test=mask`` on the ECO netlist
+       (gate simulation)
+   * - E3
+     - A filled start leaves no free site without removing start cells, and
+       fill added again afterwards counts in the size goal.
+     - minor
+     - Only whole fillers under a new cell are taken out, none is cut or
+       added, and they are the frozen check's exceptions with the reason.
+     - ECO sign-off frozen (placement) and its goals on cells added and
+       nets rerouted
+   * - E4
+     - New flops stitched after register A while the next register B is
+       still fed from A leave the chain shifting at its 1.0 length, with
+       the new flops untested. Tap spread, insertion, skew, utilization and
+       the scan targets would not be measured on the ECO top either.
+     - minor
+     - Every target script and the scan-target rules run on the ECO top.
+       The scan order check traces each chain from its ports and compares
+       it with the 1.0 chain and the ECO's insertion.
+     - make scan-shift-mask, which must also fail on a netlist with the
+       stitch of E4 (tests/cases/scan_bad_stitch.py); make flat-timing-mask,
+       clock-report-mask, check-floorplan-mask

@@ -309,6 +309,61 @@ marked empty. For the next d BX, d being the new delay, the chamber's events
 carry no anodes, so no anode pair is ever delivered twice or skipped
 silently. The blind interval is therefore the new delay, up to 7 BX.
 
+Chamber mask
+------------
+
+From release 1.1 a chamber can be silenced from the register ring, for
+example when it is noisy or dead, without reloading its map. While bit k of
+MASK is set, the cathode valid bits of chamber k's events are cleared as
+they leave the event assembly for the partition, so each of those events
+pairs with nothing and ``lctk_data`` carries only zero words. The chamber's
+anodes still enter its delay line and window, and its map lookups, delay
+and bank are unchanged. The other chambers, the ring and every other
+register behave as in release 1.0.
+
+A MASK write lands at a BX boundary, like every register write. Call BX n
+the BX that ends at that boundary, so that its cathode half is at the west
+pins in the last cycle before the boundary. Take that cycle as cycle 0, the
+write's execution cycle. Then, for each chamber whose bit the write changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Event
+     - Cycles on ``lctk_data``
+   * - last LCT words formed under the old mask
+     - BX n - 1
+     - 9 (LCT0) and 10 (LCT1)
+   * - first LCT words formed under the new mask
+     - BX n
+     - 11 (LCT0) and 12 (LCT1)
+
+So when bit k is set, the last unmasked LCT of chamber k leaves in cycle
+10 and the words are zero from cycle 11 on. When it is cleared, the words
+are zero up to cycle 10 and LCTs resume in cycle 11 with BX n, which pairs
+against the anodes already in the window. Events that were inside the
+partition when the mask changed leave as they were formed.
+
+Note that the mask reaches one BX further back than a swap or a delay
+load landing at the same boundary, which first act on BX n + 1. The mask
+acts on the cathode half, which BX n has already delivered when the
+boundary comes, while those act on the anode half and its lookup.
+
+The same rule holds for a write in either phase. The clk_bx side executes a
+register command at the first BX boundary after it has accepted it: a
+command accepted in a phase A cycle executes in the phase B cycle that
+follows, and one accepted in a phase B cycle executes in the phase B cycle
+of the next BX.
+
+``rst_n`` clears MASK, together with everything else that it clears, so
+after it every chamber forms LCTs again once the map has been loaded and
+swapped. ``ring_rst_n`` keeps MASK. A MASK write does not change STATUS,
+and a write to STATUS, SWAP or DELAY_k does not change MASK.
+
+Release 1.0 has no MASK register: a register read or write of 0x0002 is
+refused with the error bit, like any address not in its register table.
+
 Register ring
 -------------
 
@@ -429,13 +484,19 @@ the table is refused with the error bit.
      - write
      -
      - [3:0] swap the banks of each chamber whose bit is set
+   * - 0x0002
+     - MASK (from release 1.1)
+     - read, write
+     - 0
+     - [3:0] chamber 3 to 0 forms no LCT while its bit is set
    * - 0x0010 + k
      - DELAY_k (k = 0 to 3)
      - read, write
      - 0
      - [2:0] anode delay of chamber k in BX
 
-Reading SWAP returns 0. Unused bits read as 0. Every DELAY_k write loads
+Reading SWAP returns 0. Unused bits read as 0. MASK is kept by
+``ring_rst_n`` and cleared by ``rst_n``. Every DELAY_k write loads
 the delay and empties that chamber's delay line, even when the value is
 unchanged. A phase error in the same cycle as a write of 1 to
 ``phase_error`` leaves the bit set.
@@ -469,7 +530,7 @@ Resets
      - Clears
      - Keeps
    * - ``rst_n``
-     - BX phase and counter, ``aligned``, ``phase_error``, delays (0), active banks (0), ``map_valid``, every valid bit in delay lines, windows and pipelines, the clk_bx side of the handshake
+     - BX phase and counter, ``aligned``, ``phase_error``, delays (0), active banks (0), ``map_valid``, MASK (0), every valid bit in delay lines, windows and pipelines, the clk_bx side of the handshake
      - SRAM contents, the ring side
    * - ``ring_rst_n``
      - ring framing, forwarding, status, the ring side of the handshake

@@ -553,3 +553,66 @@ The outlines are fixed with the RTL.
 A later change of function goes in as an ECO, with its RTL change as a
 patch under eco/ that make applies to a copy, so that the frozen sources
 keep rebuilding the frozen database.
+
+ECO 1: chamber mask (release 1.1)
+---------------------------------
+
+Release 1.1 is release 1.0 with one functional ECO. A chamber that is noisy
+or dead can be silenced from the register ring through a new register,
+MASK at 0x0002, without reloading its map (interface, Chamber mask). While
+bit k is set, the cathode valid bits of chamber k's events are cleared in
+the event assembly, before the words leave for the west partitions and the
+spine, so no new wire crosses the die and the partitions, SRAMs, stations
+and output region are untouched.
+
+The change is small and lies in the input region:
+
+* four MASK flops in the configuration bank, behind the bank's gated clock
+  like the other configuration registers, so the gate's enable, which opens
+  for every register write, needs no change;
+* the MASK write (four shared gates and one a22o per bit), the read of
+  0x0002 in front of the result register (twelve gates), and one gate that
+  keeps ``phase_error`` when MASK is written;
+* one gate in the ring node's address check, so that 0x0002 is accepted
+  and 0x0003 still refused;
+* eight and2b gates, one on each cathode valid bit.
+
+That is 35 cells, and we plan for under 60 with any hold, slew and antenna
+repair on the touched nets. Each new cell brings its output net and joins
+about one existing net on its inputs, so about 100 nets are routed again.
+The ECO's own sign-off goals allow twice each count: 120 cells and 200
+nets.
+
+How it is built:
+
+* The RTL, scripts and testbench of release 1.0 stay as they are, and
+  ``make`` rebuilds and signs off the 1.0 database. eco/chamber_mask holds
+  the RTL, reference model and testbench changes as patches, which make
+  applies to a copy under build/correlator_mask/source.
+* The patched RTL is synthesised once with the settings of release 1.0.
+  That netlist is the reference for equivalence, and the ECO's new flops
+  carry the names that synthesis gives them.
+* eco/chamber_mask/eco.tcl reads build/correlator/6_final.odb, finds by
+  query the bank's REGISTER_WAIT state bit (the state register in the cone
+  of the bank gate's enable), the copied command and address bits, the
+  result and phase error registers, the address check's input and the
+  cathode valid registers, and fails on anything that it cannot find
+  exactly once.
+* The new flops hang on the leaf of the bank's gated clock whose sinks all
+  keep more setup and hold slack than the delay that the new pins add. A
+  leaf that does not qualify would need one new buffer on its parent net.
+* Each new cell is placed over a stretch of whole filler cells within 60 um
+  of its connections. Only those fillers are taken out, and none is cut or
+  added, so the size of the change counts no filler.
+* The new flops are stitched into the nearest top clk_bx chain right after
+  the flop nearest to them, and the script writes the insertion for the
+  scan order check.
+* Only the nets of new cells, and the nets that lost a pin to them, lose
+  their wires and are routed again (incremental global route, then detailed
+  route). Rounds of diodes, slew buffers and delay cells on the touched nets
+  follow until none is needed, then the final views and SPEF are written as
+  for release 1.0.
+
+signoff/correlator_mask.toml signs the ECO off against the top's locked
+limits, with a [frozen] table against the 1.0 database and the goals above.
+The project's own checks run on the ECO top too (make signoff).

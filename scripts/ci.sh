@@ -10,6 +10,8 @@ source scripts/checks.sh
 check lock signoff lock
 check matcher_function signoff_check build/ci/matcher_function.out signoff/matcher.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_matcher
 check correlator_function signoff_check build/ci/correlator_function.out signoff/correlator.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_correlator
+check mask_patch make patch-mask
+check mask_function signoff_check build/ci/mask_function.out signoff/correlator_mask.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_mask
 check matcher_flow make ci-flow
 check matcher_early signoff_check build/ci/matcher_early.out signoff/matcher.toml --early build/ci/matcher/3_place.odb --out build/ci/early_matcher
 check correlator_synth make synth-correlator

@@ -10,6 +10,9 @@ usage: scripts/fourstate.sh [options] matcher|correlator
   --matcher-netlist FILE  correlator netlist only: use this matcher netlist
                           in place of the matcher RTL
   --patch FILE            apply this patch to a copy of rtl/ and simulate that
+  --unit-delay            give the cells a unit delay (for a netlist with a clock tree)
+  --stitched              the netlist's scan chains are stitched, so scan_out is
+                          left out of the check on data bits
   --out DIR               run folder (default build/fourstate/LEVEL)
 Exit status: 0 PASS, 1 FAIL, 2 the simulation could not run.
 EOF
@@ -21,6 +24,8 @@ matcher_netlist=""
 patch_file=""
 out=""
 label=""
+delay="#0"
+defines=()
 
 # A run that cannot start or finish fails with status 2, so that a caller
 # expecting a FAIL verdict can tell the two apart.
@@ -35,6 +40,8 @@ while [ $# -gt 0 ]; do
         --matcher-netlist) matcher_netlist=${2:-}; shift 2 || cannot_run "--matcher-netlist needs a file" ;;
         --patch) patch_file=${2:-}; shift 2 || cannot_run "--patch needs a file" ;;
         --out) out=${2:-}; shift 2 || cannot_run "--out needs a folder" ;;
+        --unit-delay) delay="#1"; shift ;;
+        --stitched) defines+=(-DSCAN_STITCHED); shift ;;
         -h|--help) usage; exit 0 ;;
         -*) usage >&2; cannot_run "unknown option $1" ;;
         *) [ -z "$level" ] || cannot_run "more than one level given"; level=$1; shift ;;
@@ -58,6 +65,7 @@ if [ -n "$netlist" ] && [ "$level" = correlator ]; then
     fi
 fi
 [ -z "$patch_file" ] || label="$label, patched by $patch_file"
+[ "$delay" = "#0" ] || label="$label, unit delay"
 
 # Tools and inputs
 for tool in iverilog vvp python3 timeout; do
@@ -126,7 +134,9 @@ done
 # Compile and run
 # FUNCTIONAL selects the kit's zero-delay cell models, whose flops and
 # latches start unknown like every reg of the RTL and every SRAM word.
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s "${level}_fourstate_tb" -o "$out/simulation.vvp" \
+# Behind a clock tree a zero-delay run lets a flop on a deeper branch take
+# its neighbour's new value, so such a netlist is run with --unit-delay.
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=$delay "${defines[@]}" -s "${level}_fourstate_tb" -o "$out/simulation.vvp" \
         "${sources[@]}" > "$out/compile.log" 2>&1 \
     || { grep -v 'constant selects in always_\* processes' "$out/compile.log" | tail -n 20; cannot_run "compile error, see $out/compile.log"; }
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS, runs the sign-off command on each and the
-# project's own checks, goes on after a failure and ends with one summary.
+# Rebuilds both levels to GDS and the chamber mask ECO on the routed top, runs
+# the sign-off command on each and the project's own checks on both tops,
+# goes on after a failure and ends with one summary.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,12 +25,15 @@ else
     done
 fi
 
-# Top
-# Its checks read the finished layout and write only their own folders, so
-# they run side by side. The IR sum reads both sign-off reports.
-top_checks="correlator_floorplan correlator_scan_shift correlator_hold_buffers correlator_clocks correlator_signoff flat_timing"
+# Top and the chamber mask ECO (release 1.1)
+# The top's checks read the finished layout and write only their own
+# folders, so they run side by side. The ECO starts from the routed 1.0 top
+# and is built while they run; its own checks follow. The IR sums read the
+# sign-off reports.
+top_checks="correlator_floorplan correlator_scan_shift correlator_hold_buffers correlator_clocks correlator_clocks_final correlator_signoff flat_timing"
+mask_checks="mask_floorplan mask_scan_shift mask_hold_buffers mask_clocks mask_signoff mask_flat_timing"
 if [ $matcher_built -eq 0 ]; then
-    for name in correlator_layout $top_checks ir_sum; do
+    for name in correlator_layout $top_checks ir_sum mask_layout $mask_checks mask_ir_sum; do
         skip $name "the matcher layout failed"
     done
 elif check correlator_layout make gds-correlator; then
@@ -39,14 +43,35 @@ elif check correlator_layout make gds-correlator; then
     check correlator_floorplan make check-floorplan-correlator
     check correlator_hold_buffers make hold-buffers-correlator
     check correlator_clocks make clock-report-correlator
+    check correlator_clocks_final make clock-report-correlator-final
+    if check mask_layout make synth-mask gds-mask; then
+        mask_built=1
+        check_later mask_signoff signoff_check $log_dir/mask_signoff.out signoff/correlator_mask.toml --out build/signoff/correlator_mask
+        check_later mask_scan_shift make scan-shift-mask
+        check_later mask_flat_timing make flat-timing-mask
+        check mask_floorplan make check-floorplan-mask
+        check mask_hold_buffers make hold-buffers-mask
+        check mask_clocks make clock-report-mask
+    else
+        mask_built=0
+    fi
     collect $partition_checks correlator_signoff correlator_scan_shift flat_timing
     check ir_sum make ir-sum
+    if [ $mask_built -eq 1 ]; then
+        collect mask_signoff mask_scan_shift mask_flat_timing
+        check mask_ir_sum make ir-sum-mask
+    else
+        for name in $mask_checks mask_ir_sum; do
+            skip $name "the ECO layout failed"
+        done
+    fi
 else
     collect $partition_checks
-    for name in $top_checks ir_sum; do
+    for name in $top_checks ir_sum mask_layout $mask_checks mask_ir_sum; do
         skip $name "the top layout failed"
     done
 fi
 check fourstate make fourstate fourstate-netlist
+check mask_fourstate make fourstate-mask
 
 summary signoff

@@ -27,7 +27,7 @@ correlator_matcher_gds := $(dir $(correlator_matcher_views))6_final.gds
 .PHONY: synth-correlator floorplan-correlator pdn-correlator place-correlator scan-correlator \
 	htree-correlator cts-correlator route-correlator eco-correlator final-correlator gds-correlator \
 	congestion-correlator early-correlator check-floorplan-correlator clock-report-correlator \
-	hold-buffers-correlator scan-shift-correlator correlator-force
+	hold-buffers-correlator scan-shift-correlator clock-report-correlator-final correlator-force
 
 synth-correlator: $(correlator_build)/1_synth.v
 floorplan-correlator: $(correlator_build)/2_1_floorplan.odb
@@ -199,6 +199,11 @@ $(correlator_build)/6_final.gds: $(correlator_stamps)/gds
 
 # Own clock measurement at ss: tap spread, insertion and skew
 clock-report-correlator: $(correlator_build)/4_cts.odb
+	BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) CTS_DB=$< \
+		openroad -threads $(correlator_threads) -no_init -exit scripts/clock_report.tcl
+
+# The same report on the final database, behind the ECO stage's repeaters
+clock-report-correlator-final: $(correlator_build)/6_final.odb
 	BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) CTS_DB=$< \
 		openroad -threads $(correlator_threads) -no_init -exit scripts/clock_report.tcl
 

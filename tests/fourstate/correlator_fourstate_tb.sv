@@ -99,6 +99,14 @@ module correlator_fourstate_tb;
     int data_unknown = 0;
     int valid_words = 0;
 
+    // After scan stitching, scan_out carries the last flop of each chain,
+    // which in functional mode is a data register that no reset clears.
+`ifdef SCAN_STITCHED
+    wire [7:0] checked_scan_out = 8'd0;
+`else
+    wire [7:0] checked_scan_out = scan_out;
+`endif
+
     always @(negedge clk_bx) begin
         if (checking) begin
             bx_samples++;
@@ -108,7 +116,7 @@ module correlator_fourstate_tb;
                     $display("%t: unknown control output, LCT valid bits %b%b%b%b", $realtime,
                              lct3_data[31], lct2_data[31], lct1_data[31], lct0_data[31]);
             end
-            if (^{lct0_data[30:0], lct1_data[30:0], lct2_data[30:0], lct3_data[30:0], scan_out} === 1'bx) begin
+            if (^{lct0_data[30:0], lct1_data[30:0], lct2_data[30:0], lct3_data[30:0], checked_scan_out} === 1'bx) begin
                 data_unknown++;
                 if (data_unknown <= 5)
                     $display("%t: unknown data bits, LCT words %h %h %h %h, scan_out %b", $realtime,
