@@ -347,7 +347,12 @@ proc new_cell {name master_name} {
     return $inst
 }
 
+# A net of its own is named after its driving cell, with a suffix, since a
+# Verilog netlist cannot hold a cell and a net of one name.
 proc new_net {name} {
+    if {[string match eco_mask_* $name] && ![string match *_net* $name]} {
+        append name _net
+    }
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} {
         fail "could not create net $name"
@@ -950,7 +955,6 @@ proc measure {round} {
     report_worst_slack -min
 }
 
-if {[catch {
 set diode_count 0
 for {set round 1} {$round <= 4} {incr round} {
     measure $round
@@ -1014,11 +1018,6 @@ for {set round 1} {$round <= 4} {incr round} {
         place_cell $delay $x $y
     }
     route_touched [expr {$round + 1}]
-}
-
-} message options]} {
-    puts "DEBUG [dict get $options -errorinfo]"
-    exit 1
 }
 
 # Record
