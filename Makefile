@@ -23,6 +23,9 @@ help:
 	@echo "            scan-correlator htree-correlator cts-correlator route-correlator"
 	@echo "            eco-correlator final-correlator gds-correlator check-floorplan-correlator"
 	@echo "            early-correlator scan-shift-correlator hold-buffers-correlator clock-report-correlator"
+	@echo "            clock-report-correlator-final"
+	@echo "ECO 1.1:    patch-mask synth-mask eco-mask gds-mask scan-shift-mask flat-timing-mask"
+	@echo "            clock-report-mask hold-buffers-mask check-floorplan-mask ir-sum-mask fourstate-mask"
 	@echo "both:       flat-timing ir-sum"
 	@echo "reports:    diode-classes sram-pin-slew"
 	@echo "checks:     fourstate fourstate-netlist"
@@ -341,6 +344,13 @@ sram-pin-slew: $(correlator_build)/6_final.odb $(correlator_build)/6_final.v
 
 handoff := build/handoff
 handoff_work := build/handoff_work
+
+# Release 1.1: the top's views come from the chamber mask ECO's database and
+# its flat timing, the partition's from its own build as in release 1.0.
+handoff_source_matcher := build/matcher
+handoff_source_correlator := build/correlator_mask
+handoff_flat_source := build/flat_timing_mask
+export handoff_source_correlator
 handoff_openroad = openroad -threads $(threads) -no_init -exit -log
 PYTHON_EXE ?= python3
 export PYTHON_EXE
@@ -373,9 +383,9 @@ $(handoff_work)/matcher/fill.json: $(sky130hd_platform)/fill.json
 # max extraction and propagated clocks.
 define handoff_level
 $(handoff)/$(1)/$(1)_min.spef $(handoff)/$(1)/$(1)_nom.spef $(handoff)/$(1)/$(1)_max.spef &: \
-		build/$(1)/6_final.odb flow/handoff/extract.tcl
+		$(handoff_source_$(1))/6_final.odb flow/handoff/extract.tcl
 	@mkdir -p $(handoff)/$(1) $(handoff_work)/$(1)
-	DB=build/$(1)/6_final.odb SPEF_PREFIX=$(handoff)/$(1)/$(1) \
+	DB=$(handoff_source_$(1))/6_final.odb SPEF_PREFIX=$(handoff)/$(1)/$(1) \
 		$(handoff_openroad) $(handoff_work)/$(1)/extract.log flow/handoff/extract.tcl
 
 $(handoff_work)/$(1)/klayout.lyt: $(sky130hd_platform)/sky130hd.lyt
@@ -383,28 +393,28 @@ $(handoff_work)/$(1)/klayout.lyt: $(sky130hd_platform)/sky130hd.lyt
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(handoff_lefs_$(1)),<lef-files>$(lef)</lef-files>)|' \
 		-e "s|layer_map('|layer_map($(handoff_fill_map)'|" $$< > $$@
 
-$(handoff)/$(1)/$(1).gds: build/$(1)/6_final.odb flow/handoff/fill.tcl $(handoff_work)/$(1)/klayout.lyt \
+$(handoff)/$(1)/$(1).gds: $(handoff_source_$(1))/6_final.odb flow/handoff/fill.tcl $(handoff_work)/$(1)/klayout.lyt \
 		$(handoff_fill_$(1)) $(filter $(handoff)/%,$(handoff_cells_$(1)))
 	@mkdir -p $(handoff)/$(1) $(handoff_work)/$(1)
-	DB=build/$(1)/6_final.odb FILL_RULES=$(handoff_fill_$(1)) FILL_DEF=$(handoff_work)/$(1)/6_fill.def \
+	DB=$(handoff_source_$(1))/6_final.odb FILL_RULES=$(handoff_fill_$(1)) FILL_DEF=$(handoff_work)/$(1)/6_fill.def \
 		$(handoff_openroad) $(handoff_work)/$(1)/fill.log flow/handoff/fill.tcl
 	klayout -zz -rd design_name=$(1) -rd in_def=$(handoff_work)/$(1)/6_fill.def \
 		-rd in_files="$(handoff_cells_$(1))" -rd seal_file="" \
 		-rd out_file=$$@ -rd tech_file=$(handoff_work)/$(1)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(handoff_work)/$(1)/gds.log
 
-$(handoff)/$(1)/$(1).v: build/$(1)/6_final.v
+$(handoff)/$(1)/$(1).v: $(handoff_source_$(1))/6_final.v
 	@mkdir -p $(handoff)/$(1)
 	cp $$< $$@
 
-$(handoff)/$(1)/$(1)_pg.v: build/$(1)/6_final_pg.v
+$(handoff)/$(1)/$(1)_pg.v: $(handoff_source_$(1))/6_final_pg.v
 	@mkdir -p $(handoff)/$(1)
 	cp $$< $$@
 
-$(handoff)/$(1)/$(1)_func.sdc $(handoff)/$(1)/$(1)_shift.sdc &: build/$(1)/6_final.odb \
+$(handoff)/$(1)/$(1)_func.sdc $(handoff)/$(1)/$(1)_shift.sdc &: $(handoff_source_$(1))/6_final.odb \
 		$(handoff)/$(1)/$(1)_max.spef flow/$(1)/$(1).sdc flow/handoff/sdc.tcl $(handoff_slow_libs_$(1))
 	for mode in func shift; do \
-		DB=build/$(1)/6_final.odb LIBS="$(handoff_slow_libs_$(1))" SPEF=$(handoff)/$(1)/$(1)_max.spef \
+		DB=$(handoff_source_$(1))/6_final.odb LIBS="$(handoff_slow_libs_$(1))" SPEF=$(handoff)/$(1)/$(1)_max.spef \
 			MODE=$$$$mode SDC=flow/$(1)/$(1).sdc OUT=$(handoff)/$(1)/$(1)_$$$$mode.sdc \
 			$(handoff_openroad) $(handoff_work)/$(1)/sdc_$$$$mode.log flow/handoff/sdc.tcl || exit 1; \
 	done
@@ -425,14 +435,14 @@ $(handoff)/matcher/matcher_budgets.csv: flow/matcher/matcher.sdc signoff/matcher
 # its own extraction: max at ss, nom at tt and min at ff
 handoff_correlator_views := $(handoff)/correlator/correlator.lef \
 	$(addprefix $(handoff)/correlator/,correlator_ss.lib correlator_tt.lib correlator_ff.lib)
-$(handoff_correlator_views) &: build/correlator/6_final.odb $(handoff)/correlator/correlator_min.spef \
+$(handoff_correlator_views) &: $(handoff_source_correlator)/6_final.odb $(handoff)/correlator/correlator_min.spef \
 		$(handoff)/correlator/correlator_nom.spef $(handoff)/correlator/correlator_max.spef \
 		flow/handoff/views.tcl flow/correlator/correlator.sdc $(correlator_sram_lib) \
 		$(addprefix $(correlator_matcher_views)/,matcher_ss.lib matcher_tt.lib matcher_ff.lib)
 	@mkdir -p $(handoff_work)/correlator
 	for corner in ss:ss_100C_1v60:max tt:tt_025C_1v80:nom ff:ff_n40C_1v95:min; do \
 		IFS=: read name kit extraction <<< "$$corner"; \
-		DB=build/correlator/6_final.odb CORNER=$$name SPEF=$(handoff)/correlator/correlator_$$extraction.spef \
+		DB=$(handoff_source_correlator)/6_final.odb CORNER=$$name SPEF=$(handoff)/correlator/correlator_$$extraction.spef \
 			LIBS="$(lib_dir)/sky130_fd_sc_hd__$$kit.lib $(correlator_matcher_views)/matcher_$$name.lib $(correlator_sram_lib)" \
 			VIEWS=$(handoff)/correlator $(handoff_openroad) $(handoff_work)/correlator/views_$$name.log \
 			flow/handoff/views.tcl || exit 1; \
@@ -442,15 +452,15 @@ $(handoff)/correlator/htree.tcl: flow/correlator/htree.tcl
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# Flat timing across both levels comes from make flat-timing, which this
-# target does not run.
+# Flat timing across both levels comes from make flat-timing-mask, which
+# this target does not run.
 handoff_flat := summary_ss.txt summary_ff.txt paths_ss.rpt paths_ff.rpt boundary_ss.txt boundary_ff.txt
-$(addprefix $(handoff)/correlator/flat_timing/,$(handoff_flat)): $(handoff)/correlator/flat_timing/%: build/flat_timing/%
+$(addprefix $(handoff)/correlator/flat_timing/,$(handoff_flat)): $(handoff)/correlator/flat_timing/%: $(handoff_flat_source)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(addprefix build/flat_timing/,$(handoff_flat)):
-	@test -f $@ || { echo "$@ is missing: make flat-timing writes it"; exit 1; }
+$(addprefix $(handoff_flat_source)/,$(handoff_flat)):
+	@test -f $@ || { echo "$@ is missing: make flat-timing-mask writes it"; exit 1; }
 
 handoff_views := $(foreach level,matcher correlator,$(addprefix $(handoff)/$(level)/$(level), \
 	.gds .v _pg.v _min.spef _nom.spef _max.spef _func.sdc _shift.sdc)) \

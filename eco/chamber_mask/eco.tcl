@@ -711,7 +711,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 move_pin $stitch_next $mask_net(3)
 set insert [open $reports/scan_insert.txt w]
-puts $insert "chain $stitch_chain after [plain [$stitch_after getName]] insert [lmap bit {0 1 2 3} {plain [$mask_flop($bit) getName]}]"
+puts $insert "chain $stitch_chain after [plain [$stitch_after getName]] insert [join [lmap bit {0 1 2 3} {plain [$mask_flop($bit) getName]}] { }]"
 close $insert
 note "scan: chain $stitch_chain, after [plain [$stitch_after getName]] and before [plain [$next_flop getName]], [format %.0f $stitch_distance] um from the bank leaf"
 
@@ -890,11 +890,12 @@ set rerouted [route_touched 1]
 write_db $eco_build/eco_routed_1.odb
 
 # Antennas, timing and electrical rules on the routed change
-# Each round extracts the database as sign-off does and looks at the nets
-# and pins that the ECO touched. A touched net over the antenna ratio gets
-# diodes at its gates, a touched input over 90% of the slew limit gets a
-# buffer halfway from its driver, and a touched flop input under 10 ps of hold gets a
-# delay cell in front. Then the changed nets are routed again.
+# Each round extracts the database as sign-off does. Any net over the
+# antenna ratio gets diodes at its gates: the router also moves neighbours
+# of the touched nets, and a moved neighbour can break the ratio. A touched
+# input over 90% of the slew limit gets a buffer halfway from its driver,
+# and a touched flop input under 10 ps of hold gets a delay cell in front.
+# Then the changed nets are routed again, for at most five rounds.
 proc antenna_nets {round} {
     set file $::reports/eco_antennas_$round.rpt
     set count [check_antennas -report_file $file]
@@ -956,19 +957,19 @@ proc measure {round} {
 }
 
 set diode_count 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     measure $round
     set antennas [antenna_nets $round]
     set hold [tcl::mathfunc::min {*}[lmap corner {ss ff} {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
     set setup [tcl::mathfunc::min {*}[lmap corner {ss ff} {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]}]]
     set slow [slow_pins 0.675]
-    note [format "round %d: setup %.3f ns, hold %.3f ns, %d touched nets over the antenna ratio, %d touched pins over 0.675 ns of slew" \
+    note [format "round %d: setup %.3f ns, hold %.3f ns, %d nets over the antenna ratio, %d touched pins over 0.675 ns of slew" \
         $round $setup $hold [dict size $antennas] [dict size $slow]]
     if {![dict size $antennas] && $hold >= 0.01 && ![dict size $slow]} {
         break
     }
-    if {$round == 4} {
-        fail "the ECO's repairs did not converge in three rounds"
+    if {$round == 6} {
+        fail "the ECO's repairs did not converge in five rounds"
     }
     global_route -start_incremental
     dict for {net pins} $antennas {
@@ -1047,7 +1048,7 @@ set summary [open $reports/eco_summary.txt w]
 puts $summary "[llength $new_cells] cells added, [llength $removed_fillers] fillers taken out under them"
 puts $summary "[dict size [touched_nets]] nets routed again"
 puts $summary "[llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]] router markers"
-puts $summary "[dict size [antenna_nets final]] touched nets over the antenna ratio"
+puts $summary "[dict size [antenna_nets final]] nets over the antenna ratio"
 close $summary
 puts [read [open $reports/eco_summary.txt]]
 close $record

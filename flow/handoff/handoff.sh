@@ -136,7 +136,12 @@ readback() {
 # stage that wrote that file and the step of this target that made the copy.
 origin() {
     local level=${1%%/*} file=${1#*/}
-    local final=build/$level/6_final.odb stage="final-$level (flow/$level/final.tcl)"
+    local source=build/$level stage="final-$level (flow/$level/final.tcl)"
+    if [ $level = correlator ]; then
+        source=${handoff_source_correlator:-build/correlator}
+        [ "$source" = build/correlator ] || stage="eco-mask, the chamber mask ECO on build/correlator/6_final.odb (eco/chamber_mask/eco.tcl)"
+    fi
+    local final=$source/6_final.odb
     case $file in
         $level.gds) echo "$final,$stage,density_fill (flow/handoff/fill.tcl) and def2stream.py" ;;
         matcher.lef | matcher_??.lib) echo "build/matcher/views/$file,abstract-matcher (flow/matcher/abstract.tcl),copy" ;;
@@ -144,13 +149,13 @@ origin() {
         correlator_ss.lib) echo "$final with correlator_max.spef,$stage,write_timing_model (flow/handoff/views.tcl)" ;;
         correlator_tt.lib) echo "$final with correlator_nom.spef,$stage,write_timing_model (flow/handoff/views.tcl)" ;;
         correlator_ff.lib) echo "$final with correlator_min.spef,$stage,write_timing_model (flow/handoff/views.tcl)" ;;
-        $level.v) echo "build/$level/6_final.v,$stage,copy" ;;
-        ${level}_pg.v) echo "build/$level/6_final_pg.v,$stage,copy" ;;
+        $level.v) echo "$source/6_final.v,$stage,copy" ;;
+        ${level}_pg.v) echo "$source/6_final_pg.v,$stage,copy" ;;
         ${level}_???.spef) echo "$final,$stage,extract_parasitics (flow/handoff/extract.tcl)" ;;
         ${level}_*.sdc) echo "flow/$level/$level.sdc on $final with ${level}_max.spef,$stage,write_sdc (flow/handoff/sdc.tcl)" ;;
         htree.tcl) echo "flow/correlator/htree.tcl,htree-correlator stage script,copy" ;;
         matcher_budgets.csv) echo "flow/matcher/matcher.sdc and signoff/matcher.toml,repository files,flow/handoff/handoff.sh budgets" ;;
-        flat_timing/*) echo "build/$file,flat-timing (scripts/flat_timing.sh),copy" ;;
+        flat_timing/*) echo "build/${file/flat_timing/flat_timing_mask},flat-timing-mask (scripts/flat_timing.sh),copy" ;;
         *) echo "handoff: no origin for $1" >&2; return 1 ;;
     esac
 }
@@ -159,7 +164,7 @@ manifest() {
     local out=$1 status=$2 folder commit changed file source
     folder=$(dirname "$out")
     commit=$(git rev-parse HEAD)
-    changed=$(git diff --name-only HEAD -- Makefile flow rtl scripts signoff designs | paste -s -d ' ')
+    changed=$(git diff --name-only HEAD -- Makefile flow rtl scripts signoff designs eco | paste -s -d ' ')
     {
         echo "# Written by flow/handoff/handoff.sh"
         echo
