@@ -7,9 +7,33 @@ four copies of the hardened partition ``matcher`` and four
 (``clk_bx``, 12.475 ns) at ss, 1.60 V, 100 C, and its register ring runs on
 ``ring_clk`` at 20 MHz. These notes are for the engineer who places it in
 the chip. Every figure from a layout is from the build of record, the
-clean-checkout ``make signoff`` of commit f67bcd5 (runs/build_of_record.rst),
+clean-checkout ``make signoff`` of commit f67bcd5 (runs/build_of_record_1_0.rst),
 unless another run is named. The views named here are written by ``make
 handoff`` from that build (README, Hand-off views).
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the chamber mask ECO (plan, ECO 1): a new
+register, MASK at 0x0002, silences chosen chambers (interface, Chamber
+mask). For the chip it changes only the register map. The outline, every
+pin and its place, the power pins, the partitions, the SRAMs and the clock
+tree stay as they are, apart from four new sinks on one leaf of the
+configuration bank's gated clock, and the ECO's frozen check holds them to
+release 1.0 (runs/correlator_mask_eco.rst). Software that wrote 0x0002 in
+release 1.0 got the error bit; in release 1.1 the write is accepted and
+masks the chambers whose bits are set, so such a write must now carry the
+intended mask.
+
+``make handoff`` writes release 1.1's top views from the ECO's database.
+The matcher's views are unchanged. The figures below are release 1.0's
+from its build of record, and the ECO top's where they differ are these,
+from the ECO's run on that build's database and its first sign-off run:
+setup +1.505 ns at ss and hold +0.055 ns at ff (sign-off), flat timing
++1.537 ns and +0.044 ns, 84.84 mW, IR drop summed over both levels 0.261%
+and 0.251%, skew over the registers 0.476 ns. The clock report on the
+final database gives 0.910 ns of skew for both releases, over the 0.7 ns
+target, set by u_sram0's port 1 clock (Clocking).
 
 Outline and orientation
 -----------------------
@@ -181,11 +205,19 @@ tap arrival plus the partition's own insertion.
    * - insertion delay, latest of the 8,522 registers (mean 3.419 ns)
      - 3.560 ns
      - at most 6.0 ns
-   * - skew
+   * - skew over the registers
      - 0.482 ns (3.077 to 3.560 ns)
      - at most 0.7 ns
+   * - skew with the SRAM clock pins (scripts/clock_report.tcl, final database)
+     - 0.910 ns (u_sram0 port 1 at 4.347 ns)
+     - at most 0.7 ns, missed
 
-All from scripts/flat_timing.sh on the build of record.
+All from scripts/flat_timing.sh on the build of record, but the last,
+which was run on the build of record's final database for release 1.1.
+The SRAM clock pins are not among the registers of the flat timing. The
+repeaters that the 1.0 ECO stage put on the SRAM clock branches make
+u_sram0's port 1 clock 0.59 ns later than the registers' mean; sign-off
+timing through that SRAM is met, and the miss stands open.
 
 The port budgets (next section) count from the mean clock arrival at the
 block's port registers, as sign-off does. The chip's clock distribution
@@ -416,7 +448,7 @@ top's clock report, flat timing at ss and ff in all four partition
 contexts, the IR drop summed over both levels and the four-state
 simulations), ``signoff run signoff/NAME.toml --release`` on each level,
 ``make handoff`` with its read-backs, ``make sram-pin-slew`` and ``make
-diode-classes`` (runs/build_of_record.rst, runs/release.rst).
+diode-classes`` (runs/build_of_record_1_0.rst, runs/release.rst).
 
 Not run:
 

@@ -575,9 +575,11 @@ The change is small and lies in the input region:
   keeps ``phase_error`` when MASK is written;
 * one gate in the ring node's address check, so that 0x0002 is accepted
   and 0x0003 still refused;
-* eight and2b gates, one on each cathode valid bit.
+* eight and2b gates, one on each cathode valid bit, beside the cathode
+  valid registers, and a buf_8 beside each MASK flop to drive its bit there,
+  up to 500 um away.
 
-That is 35 cells, and we plan for under 60 with any hold, slew and antenna
+That is 39 cells, and we plan for under 60 with any hold, slew and antenna
 repair on the touched nets. Each new cell brings its output net and joins
 about one existing net on its inputs, so about 100 nets are routed again.
 The ECO's own sign-off goals allow twice each count: 120 cells and 200

@@ -326,4 +326,4 @@ top's rows now stop short of the die edge, so that database differs from
 the one above). It took 5 rounds and ended with 0 antenna nets, 0 router
 markers, setup +1.543 ns at ss and hold +0.052 ns at ff by its own
 extraction; sign-off then found 0 pins over the slew limit and passed
-(runs/build_of_record.rst).
+(runs/build_of_record_1_0.rst).

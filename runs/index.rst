@@ -273,7 +273,7 @@ run read.
      - 10,388
      - 105,340
      - f67bcd5
-     - build_of_record.rst
+     - build_of_record_1_0.rst
    * - correlator, build of record (release 1.0)
      - correlator
      - GDS, SIGNOFF PASS
@@ -285,7 +285,7 @@ run read.
      - 11,471
      - 160,847
      - f67bcd5
-     - build_of_record.rst
+     - build_of_record_1_0.rst
    * - matcher, release run
      - matcher
      - SIGNOFF PASS with --release
@@ -310,3 +310,27 @@ run read.
      - 160,847
      - f67bcd5
      - release.rst
+   * - chamber mask ECO on the 1.0 build of record's top (release 1.1)
+     - correlator_mask
+     - ECO routed, four rounds
+     - +1.549
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 11,523
+     - 161,303
+     - de35d8e
+     - correlator_mask_eco.rst
+   * - chamber mask ECO, first sign-off run
+     - correlator_mask
+     - SIGNOFF FAIL: goals (nets routed again 731, at most 200)
+     - +1.505
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 11,523
+     - 161,303
+     - de35d8e
+     - correlator_mask_eco.rst

@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is commit f67bcd5. Its clean-checkout ``make signoff`` is the
-build of record (runs/build_of_record.rst), which ended with ``signoff: 14
+build of record (runs/build_of_record_1_0.rst), which ended with ``signoff: 14
 passed, 0 failed``. The release runs and the hand-off views were made on
 that build, with no stage run again.
 
@@ -42,7 +42,7 @@ Hand-off views
 --------------
 
 ``make handoff`` in the build of record's checkout wrote the views of both
-levels and read each back (runs/handoff_manifest.txt, written by
+levels and read each back (runs/handoff_manifest_1_0.txt, written by
 flow/handoff/handoff.sh, gives each file's checksum, source database,
 stage and commit):
 

@@ -139,7 +139,7 @@ origin() {
     local source=build/$level stage="final-$level (flow/$level/final.tcl)"
     if [ $level = correlator ]; then
         source=${handoff_source_correlator:-build/correlator}
-        [ "$source" = build/correlator ] || stage="eco-mask, the chamber mask ECO on build/correlator/6_final.odb (eco/chamber_mask/eco.tcl)"
+        [ "$source" = build/correlator ] || stage="eco-mask: the chamber mask ECO on build/correlator/6_final.odb (eco/chamber_mask/eco.tcl)"
     fi
     local final=$source/6_final.odb
     case $file in

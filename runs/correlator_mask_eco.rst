@@ -1,0 +1,216 @@
+Chamber mask ECO (release 1.1)
+==============================
+
+Release 1.1 adds the MASK register (interface, Chamber mask) to the routed
+release 1.0 top as a functional ECO (plan, ECO 1). eco/chamber_mask/eco.tcl
+(``make eco-mask``) reads build/correlator/6_final.odb and writes the ECO's
+final database, netlists and SPEF under build/correlator_mask. The figures
+below are from its run on the 1.0 build of record's database (the build
+folder of commit f67bcd5, at four threads), with the script of commit
+de35d8e, and from the ECO's first sign-off run on that result. The ECO is
+deterministic at four threads, and the 1.1 build of record repeats it from
+a clean checkout (runs/build_of_record.rst).
+
+.. image:: correlator_mask_eco.png
+   :width: 800
+
+The top with the 52 new cells drawn as red 8 um squares, larger than life:
+the MASK register, its write and read logic and the far-wire buffers
+beside the configuration bank in the input region, the cathode valid gates
+by their registers, one gate by the ring node on the north edge, and the
+13 antenna diodes along the nets that routing moved.
+
+What it changed
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Where
+   * - MASK flops (sdfxtp_2, named as synthesis names them)
+     - 4
+     - on the leaf clknet_1_1 of the bank's gated clock, 17 to 29 um from their pins
+   * - MASK write: and4b, and3, nand2, and2, four a22o
+     - 8
+     - beside the bank
+   * - read of 0x0002 in front of result_data[11:0]: and2b select, four mux2, eight and2b
+     - 13
+     - beside the result register
+   * - phase_error kept on a MASK write (a31o)
+     - 1
+     - beside the register
+   * - ring node address check, 0x0002 accepted (and2 on the check's input)
+     - 1
+     - beside u_ring/u_ring_node/_306_
+   * - buf_8 driving each mask bit to the event assembly
+     - 4
+     - beside the MASK flops
+   * - cathode valid gates (and2b)
+     - 8
+     - beside the eight cathode valid registers, up to 500 um from the bank
+   * - antenna diodes
+     - 13
+     - at the gates of nets over the ratio after routing, over four rounds
+
+Each cell stands on whole filler cells within 60 um of its connections: 105
+fillers were taken out and none was cut or added. The new flops sit in
+chain 4 after u_ring/u_config_bank/map_valid[1], before active_bank[2]
+(reports/scan_insert.txt), 13 um from the bank leaf. The script found the
+bank's REGISTER_WAIT bit as state[2] in the cone of the bank gate's
+enable.
+
+Clock leaf (design review E1)
+-----------------------------
+
+.. code-block:: text
+
+   clknet_1_1__leaf_u_ring/u_config_bank/bank_clock: 11 sinks, driven by sky130_fd_sc_hd__clkbuf_16, 61.5 ps later with the new pins, worst sink slack 0.216 ns
+   clknet_1_0__leaf_u_ring/u_config_bank/bank_clock: 9 sinks, driven by sky130_fd_sc_hd__clkbuf_16, 61.5 ps later with the new pins, worst sink slack 0.197 ns
+   latest clock arrival at the leaf's 1.0 sinks, ss: 3.739 ns before, 3.756 ns after (+17.4 ps, 61.5 ps allowed for)
+
+Both leaves qualified, and the first was taken. The 61.5 ps bound uses the
+steepest slope of the clkbuf_16's tables, so the measured 17.4 ps is well
+inside it, and no new clock buffer was needed.
+
+Timing before and after
+-----------------------
+
+Slack through the pins that the ECO touched, worst over ss and ff, from
+the script's extracted timing (reports/eco_timing.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup 1.0 (ns)
+     - Setup 1.1 (ns)
+     - Hold 1.0 (ns)
+     - Hold 1.1 (ns)
+   * - D and Q of the leaf's 11 sinks
+     - +2.745
+     - +2.697
+     - +0.216
+     - +0.213
+   * - the 22 pins that now take a patch gate's output (result_data, phase_error, address check, cathode valid loads)
+     - +4.202
+     - +3.346
+     - +0.202
+     - +0.319
+   * - the new flops' D, SCD and Q
+     -
+     - +3.050
+     -
+     - +0.258
+   * - whole top, stage timing
+     - +1.543
+     - +1.549
+     - +0.052
+     - +0.054
+
+Sign-off of the ECO top (signoff/correlator_mask.toml, every check) then
+gave setup +1.505 ns at ss and hold +0.055 ns at ff, 84.84 mW, and its
+frozen check:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+         placement 0 changes, ports 0, pins 0, pin_order 0, outline 0, clock_tree 0 (4 allowed by frozen.except)
+         cells_added 39, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 731
+   FAIL  goals        5 of 6 items passed
+         fail nets_rerouted: 731 (at most 200)
+
+Sign-off counts neither filler nor diodes among the cells added. Every
+other check passed, equivalence against the resynthesised patched RTL and
+the patched bench on both netlists among them. The project's own checks
+on the ECO top: scan order and shift through all eight chains (chain 4 at
+709 flops), flat timing in all four contexts (taps 32.1 ps, insertion
+3.560 ns, skew 0.476 ns over 8,526 registers), floorplan rules, hold
+buffers, IR sum (0.261% and 0.251%) and the four-state runs pass. The
+clock report on the final database fails its skew, at 0.910 ns, exactly
+as on release 1.0 (see below).
+
+Rounds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed again
+     - Setup (ns)
+     - Hold (ns)
+     - Nets over the antenna ratio
+     - Touched pins over 0.675 ns
+   * - 1
+     - 76
+     - +1.544
+     - +0.055
+     - 7
+     - 0
+   * - 2
+     - 81
+     - +1.544
+     - +0.055
+     - 3
+     - 0
+   * - 3
+     - 83
+     - +1.549
+     - +0.054
+     - 1
+     - 0
+   * - 4
+     - 84
+     - +1.549
+     - +0.054
+     - 0
+     - 0
+
+Each detailed route started from over 1,000 violations, mostly met1 shorts
+of the first pass (2,403 in round 1), and ended with 0 markers. The router
+clears them by ripping up the neighbours of every new net, and the nets it
+moves break the antenna ratio in turn, which the next round mends with
+diodes. So 84 nets of the ECO's own became 731 changed nets, against the
+goal of 200 (twice the plan's 100). The miss stands in signoff/pending.
+The next attempt holds every untouched net as special wiring while the
+ECO's nets are routed, which the rip-up cannot touch.
+
+What failed on the way
+----------------------
+
+* The first measure of the leaf's extra delay loaded the leaf with
+  set_load, which replaces the net's extracted capacitance, and read
+  -20.9 ps. Four unplaced copies of the flop on the leaf changed nothing
+  either, since the extracted net has no node for them. The bound from the
+  driver's Liberty slope replaced both.
+* Timing read without ``::clock_tree_built`` put the port budgets on the
+  wrong clock arrival and gave -0.74 ns; the ECO sets it as the 1.0 stages
+  do.
+* Cathode valid gates placed at the centroid of all their pins went
+  towards the bank and left the valid nets 280 um long, with six pins at
+  0.68 to 0.93 ns of slew. They are now placed by their valid register and
+  loads.
+* The MASK flops then drove 500 um wires and 20 pins reached 0.88 to
+  1.06 ns. A buf_8 beside each flop now drives the far wire.
+* A net named like its driving cell stopped sign-off's netlist reader
+  (``Cannot add cell eco_mask_address_check``); new nets now end in _net.
+* Three runs stopped with Tcl errors that did not match their lines, as
+  the script had been edited while it ran, and OpenROAD reads a script as
+  it goes. Trial runs now use a copy.
+* The scan insertion file was written as a Tcl list, in braces, and the
+  scan order check could not match it. It is now written as plain names.
+* Icarus could not elaborate the first form of the RTL change (bit
+  assignments of a packed array inside a loop), so the four-state run of
+  the patched RTL could not start. The patch now uses a generate loop.
+* The clock report, run for the first time on a final database, found
+  0.910 ns of skew on release 1.0's routed top: u_sram0/u_macro/clk1
+  arrives at 4.347 ns against a mean of 3.753 ns, behind the repeaters of
+  the 1.0 ECO stage. Release 1.0 measured skew at the tree stage (0.409
+  ns) and, after routing, over registers only (0.482 ns). The ECO keeps
+  that tree, so both tops carry the miss in signoff/pending.
+
+Not run: a second attempt at the rerouted-net goal, and timing with the
+SRAM's own ss and ff views, which the kit does not have (every SRAM figure
+is an estimate).
