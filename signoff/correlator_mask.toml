@@ -1,9 +1,9 @@
 include = "signoff/correlator.limits.toml"
 design = "designs/correlator_mask.json"
 
-# Release 1.1: the chamber mask ECO on the routed release 1.0 top. Its limits
-# are the top's. The top's detailed checks run on a 2.4 x 1.3 mm die with four partitions
-# inside, so every tool gets three times its usual time.
+# Release 1.1: the chamber mask ECO on the routed release 1.0 top, with the
+# top's locked limits. The detailed checks run on a 2.4 x 1.3 mm die with
+# four partitions inside, so every tool gets three times its usual time.
 patience = 3
 
 # CI places the partition in a build folder of its own and gives its views
@@ -128,18 +128,17 @@ scheme = "qualified"
 from = ["u_ring.u_config_bank.result_data"]
 reason = "held by the clk_bx side while its acknowledge is high; the ring side takes it only after the synchronised acknowledge"
 
-
 # The ECO against its start: the routed release 1.0 top. Placement, ports,
 # pins, their order and the outline are kept. The clock tree is kept too,
 # apart from the four MASK flops that the ECO hangs on one leaf of the
-# configuration bank's gated clock, and placement apart from the filler
-# cells that the ECO takes out from under its new cells (they are listed in
-# build/correlator_mask/reports/eco_fillers.txt).
+# configuration bank's gated clock. The ECO takes filler cells out from
+# under its new cells, and only there (build/correlator_mask/reports/
+# eco_fillers.txt); the placement item leaves filler out of its count.
 [frozen]
 start = "build/correlator/6_final.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_ring/u_config_bank/chamber_mask*"]
-reason = "the MASK flops are new sinks of the bank clock leaf that the ECO chose by its timing, and filler cells are taken out only where a new cell now stands"
+reason = "the MASK flops are new sinks of the bank clock leaf that the ECO chose by its timing"
 
 # Size of the change: at most twice the plan's count of cells added and nets
 # routed again
