@@ -173,9 +173,36 @@ of the first pass (2,403 in round 1), and ended with 0 markers. The router
 clears them by ripping up the neighbours of every new net, and the nets it
 moves break the antenna ratio in turn, which the next round mends with
 diodes. So 84 nets of the ECO's own became 731 changed nets, against the
-goal of 200 (twice the plan's 100). The miss stands in signoff/pending.
-The next attempt holds every untouched net as special wiring while the
-ECO's nets are routed, which the rip-up cannot touch.
+goal of 200 (twice the plan's 100). After round 1 alone, sign-off's
+frozen check already counted 566. The miss stands in signoff/pending.
+
+Holding the other nets
+----------------------
+
+A trial, not in the flow, held every untouched net while the ECO's nets
+were routed: each held net's wire was detached and its segments and vias
+stood in as obstructions (from dbWireDecoder), its guides were set aside,
+and the net was made special, so that neither router touched it. Global
+routing then ran on the touched nets alone (with ``-allow_congestion``,
+as the obstructions take whole tracks), and detailed routing with
+``-no_pin_access``, since the router's update of access points crashed
+(signal 11 in dbITerm::setAccessPoint) once the held nets were special.
+
+* Started from the ECO's own routed result, with the touched nets'
+  wires taken off, the held pass converged to 0 violations in six
+  iterations, and with the wires attached again sign-off's routing check
+  found no open and two spacing violations against held wires, where the
+  obstructions lacked the wires' patches. That start already had the 731
+  changed nets, so it says nothing about the count.
+* Started from the 1.0 database, with pin access found before holding,
+  the held pass went from 790 violations to 122 in 14 iterations, then
+  about two minutes an iteration, almost all met1 shorts at the new
+  cells' pins under held met1 wires, and it was stopped.
+
+So holding everything blocks the new pins. The next attempt releases the
+nets whose wires cross the new cells' pins, caps the held pass, and ends
+with one normal detailed route that clears what is left by local rip-up,
+on the guides set aside.
 
 What failed on the way
 ----------------------
@@ -211,6 +238,6 @@ What failed on the way
   ns) and, after routing, over registers only (0.482 ns). The ECO keeps
   that tree, so both tops carry the miss in signoff/pending.
 
-Not run: a second attempt at the rerouted-net goal, and timing with the
-SRAM's own ss and ff views, which the kit does not have (every SRAM figure
-is an estimate).
+Not run: a complete second attempt at the rerouted-net goal, and timing
+with the SRAM's own ss and ff views, which the kit does not have (every
+SRAM figure is an estimate).
