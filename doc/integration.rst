@@ -28,7 +28,8 @@ intended mask.
 ``make handoff`` writes release 1.1's top views from the ECO's database.
 The matcher's views are unchanged. The figures below are release 1.0's
 from its build of record, and the ECO top's where they differ are these,
-from the ECO's run on that build's database and its first sign-off run:
+from the build of record of release 1.1, the clean-checkout ``make
+signoff`` of commit de35d8e (runs/build_of_record.rst):
 setup +1.505 ns at ss and hold +0.055 ns at ff (sign-off), flat timing
 +1.537 ns and +0.044 ns, 84.84 mW, IR drop summed over both levels 0.261%
 and 0.251%, skew over the registers 0.476 ns. The clock report on the
@@ -440,6 +441,11 @@ outside its characterised range.
 
 What was run
 ------------
+
+Release 1.1 ran the same on its build of record, with the ECO top signed
+off and checked beside the 1.0 top, ``signoff run
+signoff/correlator_mask.toml --release`` and ``make handoff`` on that
+build (runs/build_of_record.rst, runs/release.rst). Release 1.0:
 
 Run on the build of record: ``make signoff`` (both layouts from a clean
 checkout, ``signoff`` on each level, floorplan rules, scan shift through

@@ -334,3 +334,51 @@ run read.
      - 161,303
      - de35d8e
      - correlator_mask_eco.rst
+   * - matcher, build of record (release 1.1)
+     - matcher
+     - GDS, SIGNOFF PASS
+     - +1.541
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 10,388
+     - 105,340
+     - de35d8e
+     - build_of_record.rst
+   * - correlator, build of record (release 1.1)
+     - correlator
+     - GDS, SIGNOFF PASS
+     - +1.501
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 11,471
+     - 160,847
+     - de35d8e
+     - build_of_record.rst
+   * - chamber mask ECO, build of record (release 1.1)
+     - correlator_mask
+     - GDS, SIGNOFF OPEN (goals: nets routed again 731, at most 200)
+     - +1.505
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 11,523
+     - 161,303
+     - de35d8e
+     - build_of_record.rst
+   * - chamber mask ECO, release run
+     - correlator_mask
+     - SIGNOFF FAIL with --release (goals)
+     - +1.505
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 11,523
+     - 161,303
+     - de35d8e
+     - release.rst

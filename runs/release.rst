@@ -70,3 +70,32 @@ Not run for the release
 The views were read back by OpenROAD and KLayout only. No chip-level
 assembly, chip-level DRC or LVS with the block placed, or timing with the
 chip's clock distribution was run (doc/integration.rst, What was run).
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the chamber mask ECO. Its build of record
+is the clean-checkout ``make signoff`` of commit de35d8e
+(runs/build_of_record.rst). On that build, from the build's own checkout,
+which sits beside the locked limits:
+
+::
+
+   signoff run signoff/correlator_mask.toml --release --out build/signoff/correlator_mask_release
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  goals        5 of 6 items passed
+           fail nets_rerouted: 731 (at most 200)
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL correlator_mask (not signed off): 31 passed; failed: goals; not applicable: rebuilt, faults
+
+Every other check passed, as in the build of record's own run, whose
+verdict was SIGNOFF OPEN with the goal on the pending list. The release
+bars admit no open item, so release 1.1 is not signed off until the
+rerouted-net goal is met, and the clock report on the final database
+(0.910 ns of skew, listed for both tops) fails there too. The matcher's
+views are release 1.0's, and its own release run stands (above).
