@@ -99,3 +99,26 @@ bars admit no open item, so release 1.1 is not signed off until the
 rerouted-net goal is met, and the clock report on the final database
 (0.910 ns of skew, listed for both tops) fails there too. The matcher's
 views are release 1.0's, and its own release run stands (above).
+
+``make handoff`` wrote release 1.1's views on this build and read each
+back: the ECO top's from build/correlator_mask/6_final.odb and the
+matcher's, which are release 1.0's. It ran in a checkout of commit
+8f2d2d9 on the build folder, since de35d8e wrote the manifest's stage
+field with commas; the two commits differ in no file that a stage reads,
+only in flow/handoff/handoff.sh's manifest text and in comments and
+pending reasons under signoff/. runs/handoff_manifest.txt is the
+manifest, naming the ECO stage and its database for every top view.
+
+::
+
+   PASS matcher read back from matcher.lef and matcher_ss.lib
+   PASS matcher read back from matcher.lef and matcher_tt.lib
+   PASS matcher read back from matcher.lef and matcher_ff.lib
+   PASS build/handoff/matcher/matcher.gds: top cell matcher, outline 506.920 x 424.320 um, 210 pin labels
+   PASS correlator read back from correlator.lef and correlator_ss.lib
+   PASS correlator read back from correlator.lef and correlator_tt.lib
+   PASS correlator read back from correlator.lef and correlator_ff.lib
+   PASS build/handoff/correlator/correlator.gds: top cell correlator, outline 2395.680 x 1267.520 um, 319 pin labels
+
+The read-back checks failed their bad inputs as expected, as for release
+1.0.
