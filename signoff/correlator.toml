@@ -125,3 +125,12 @@ scheme = "qualified"
 from = ["u_ring.u_config_bank.result_data"]
 reason = "held by the clk_bx side while its acknowledge is high; the ring side takes it only after the synchronised acknowledge"
 
+
+# The clock tree against the tree stage. cts.tcl locks every clock cell
+# once the tree is built and balanced, and no later stage may add, move,
+# resize or remove one, so the skew that the tree stage was judged on is
+# the skew that is routed.
+[frozen]
+start = "build/correlator/4_cts.odb"
+keep = ["clock_tree"]
+reason = "the tree is built, balanced and locked at the tree stage; routing and the post-route stage mend signal nets only"

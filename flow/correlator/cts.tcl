@@ -29,10 +29,20 @@ if {![string is double -strict $matcher_insertion]} {
 
 # Nets to build
 # Every branch, every clock gate's output and ring_clk. A gated net that is
-# left out of the list gets no tree at all.
+# left out of the list gets no tree at all. An SRAM clock pin's branch
+# buffer already stands beside the pin and needs none.
 set clock_nets {ring_clk}
 foreach net [$block getNets] {
-    if {[string match clk_bx_branch_* [$net getName]]} {
+    if {![string match clk_bx_branch_* [$net getName]]} {
+        continue
+    }
+    set macro_only 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
+            set macro_only 0
+        }
+    }
+    if {!$macro_only} {
         lappend clock_nets [$net getName]
     }
 }
@@ -179,14 +189,67 @@ source flow/common/report_stage.tcl
 estimate_parasitics -placement
 report_stage 4_cts_before_repair
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 move_off_macros
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_connect
 
+# Tree lock
+# Every buffer, inverter and gate between a clock port and its sinks keeps
+# its place from here on, and no later stage edits a clock net. Sign-off compares the final clock tree
+# with this database.
+set clock_cells 0
+set pending [list [$block findNet clk_bx] [$block findNet ring_clk]]
+set visited {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $visited [$net getName]]} {
+        continue
+    }
+    dict set visited [$net getName] 1
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate\w+|sdlclkp)_\d+$} $master]} {
+            continue
+        }
+        if {[string match *sdlclkp* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        if {[$inst getPlacementStatus] ne "LOCKED"} {
+            $inst setPlacementStatus LOCKED
+            incr clock_cells
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+utl::info FLW 21 "$clock_cells clock cells locked"
+
 estimate_parasitics -placement
 report_stage 4_cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_cts_electrical.rpt
+
+# SRAM pins
+# Moving the SRAM clocks changes the paths captured at their inputs and
+# launched from their outputs, so both are reported here at ss for setup and
+# at ff for hold.
+set sram_pins [get_pins -quiet {u_sram*/u_macro/addr* u_sram*/u_macro/csb* u_sram*/u_macro/web0 u_sram*/u_macro/din0* u_sram*/u_macro/wmask0*}]
+set sram_outputs [get_pins -quiet {u_sram*/u_macro/dout*}]
+set sram_report $build/reports/4_cts_sram_paths.rpt
+file delete $sram_report
+foreach {corner check} {ss max ff min} {
+    report_checks -scenes $corner -path_delay $check -to $sram_pins -group_path_count 8 -format end >> $sram_report
+    report_checks -scenes $corner -path_delay $check -through $sram_outputs -group_path_count 8 -format end >> $sram_report
+}
 write_db $build/4_cts.odb

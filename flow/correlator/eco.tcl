@@ -1,5 +1,4 @@
-# Correlator ECO on the routed database: clock repeaters and buffers at
-# pins for what sign-off finds left after routing
+# Correlator post-route stage: what routing leaves to mend, without a clock edit
 
 set build $::env(BUILD_DIR)
 read_db $build/5_route.odb
@@ -301,17 +300,18 @@ proc antenna_violations {round} {
 }
 
 # Antennas
-# A gate with no diffusion on the breaking layer gets a diode beside it,
-# which raises its limit from 400 to about 2,770. A gate whose limit is
-# already raised by a diode or a driver can only be helped by more gate
-# area, since the ratio of a long met3 to met5 wire reaches past the diode
-# curve's last point (11,600). The wire's far end then goes into a buf_8
-# (0.74 um2 of gate) beside the gate, and the old gate moves onto a short
-# net. The SRAMs' and partitions' inputs, at 0.06 um2, always take such a
-# buffer. Clock nets take diodes, as many as their ratio needs, since a
-# buffer would move the clock, up to clock_diode_limit. The diodes are placed here and legalised
-# with everything else locked: the 101 diodes that repair_antennas placed
-# moved their neighbours and left the router 3,493 markers to clear.
+# What the route stage leaves over the ratio is mended here. A gate with no
+# diffusion on the breaking layer gets a diode beside it, which raises its
+# limit from 400 to about 2,770. A gate whose limit is already raised by a
+# diode or a driver can only be helped by more gate area, since the ratio
+# of a long met3 to met5 wire reaches past the diode curve's last point
+# (11,600). The wire's far end then goes into a buf_8 (0.74 um2 of gate)
+# beside the gate, and the old gate moves onto a short net. The SRAMs' and
+# partitions' inputs, at 0.06 um2, always take such a buffer. Clock nets
+# take diodes only, as many as their ratio needs, since a buffer would
+# change the tree. The diodes are placed here and legalised with everything
+# else locked: the 101 diodes that repair_antennas placed moved their
+# neighbours and left the router 3,493 markers to clear.
 set antenna_cell sky130_fd_sc_hd__buf_8
 set diode_cell sky130_fd_sc_hd__diode_2
 set diode_count 0
@@ -327,8 +327,6 @@ proc add_diode {iterm count} {
     }
 }
 
-set clock_diode_limit 4
-set clock_antenna_cell sky130_fd_sc_hd__clkbuf_8
 proc fix_antennas {violations} {
     global antenna_cell
     set buffers 0
@@ -355,17 +353,7 @@ proc fix_antennas {violations} {
         set area [expr {max(0.0, $ratio * 1.1 - 2609.0) / 400.0 + 0.0225}]
         set count [expr {max(1, int(ceil($area / 0.4347)))}]
 
-        # A clock pin that needs more than a few diodes gets a clkbuf_8
-        # beside it instead. In one build 54 diodes on the leaf net of an
-        # SRAM clock pin took the pin to 1.97 ns of slew. The buffer moves
-        # that pin's clock by its own delay, which the hold repair of the
-        # next round sees.
-        if {$clock && $count > $::clock_diode_limit} {
-            set location [expr {$macro ? [beside_pin $iterm] : [pin_xy $iterm]}]
-            set buffer [add_buffer antenna $::clock_antenna_cell [[$iterm getNet] getName] [list $pin] {*}$location]
-            [[$buffer findITerm X] getNet] setSigType CLOCK
-            incr buffers
-        } elseif {$clock || (!$macro && $required <= 400.0 && $ratio < 2600.0)} {
+        if {$clock || (!$macro && $required <= 400.0 && $ratio < 2600.0)} {
             add_diode $iterm $count
             incr diodes $count
         } elseif {$macro} {
@@ -376,197 +364,30 @@ proc fix_antennas {violations} {
             incr buffers
         }
     }
+    dict incr ::edits "antenna diodes" $diodes
+    dict incr ::edits "antenna buffers" $buffers
     puts "antennas: $buffers buffers, $diodes diodes"
 }
 
-# Partition scan outputs
-# The partitions' output budget leaves the top 8.0 ns from a partition's pin
-# to the register that takes it. The top's SDC gives its scan_out ports
-# 6.2 ns outside, so the wire from a partition's scan_out to its port may
-# take at most 1.8 ns at ss. Global-route repair, which saw the top's
-# timing met, left up to eight small repeaters on a 1.3 mm detour round the
-# partitions, and flat timing of the third build found up to 2.6 ns there.
-# Each wire over scan_wire_budget gets new buf_12 repeaters instead: one
-# beside the partition's pin, then one at the farthest point outside the
-# macros within scan_reach along an L-shaped path (upright leg first), so
-# that the wire crosses the partitions on met5. repair_timing, tried first
-# with the ports' output delay raised in the session, only resized cells
-# and left 2.1 ns. The budget keeps 0.19 ns for the difference between
-# extractions.
-set scan_wire_budget 1.75
-set scan_reach 500.0
-set scan_cell sky130_fd_sc_hd__buf_12
-
-proc scan_out_wire {inst} {
+# Partition scan wires
+# The scan stage plans them with their repeaters. Here their delay at ss
+# from the partition pin to the port's buffer is only reported, against
+# the 1.8 ns that the partitions' budget leaves them.
+proc scan_wire_delays {} {
     global block
-    regexp {(\d+)$} [$inst getName] -> chain
-    set port_driver [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-    set delay 0.0
-    foreach edge {rise fall} {
-        set arrival_port [get_property [sta::find_pin [[$port_driver getInst] getName]/X] arrival_max_$edge]
-        set arrival_pin [get_property [sta::find_pin [$inst getName]/scan_out] arrival_max_$edge]
-        set delay [expr {max($delay, $arrival_port - $arrival_pin)}]
-    }
-    return [list "scan_out\[$chain\]" [$port_driver getInst] $delay]
-}
-
-proc rebuild_scan_wire {inst port_buffer} {
-    global block scan_reach scan_cell
-    set pin [$inst findITerm scan_out]
-
-    # Repeaters between the partition and the port's own buffer
-    set repeaters {}
-    set net [$pin getNet]
-    while {[[$port_buffer findITerm A] getNet] ne $net} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*buf_* [[[$iterm getInst] getMaster] getName]]} {
-                set next [$iterm getInst]
-            }
-        }
-        if {$next eq ""} {
-            utl::error FLW 44 "no buffer chain from [$inst getName]/scan_out to [$port_buffer getName]"
-        }
-        lappend repeaters [$next getName]
-        set net [[$next findITerm X] getNet]
-    }
-
-    # The route stage's diodes on the old chain protected the repeaters that
-    # go now, and once the chain is one net they pull it back to their old
-    # places: in one build a diode 470 um from the partition pin gave its
-    # scan_out 1.6 ns of slew. The next round's antenna check places new ones.
-    set nets [list [$pin getNet]]
-    foreach name $repeaters {
-        lappend nets [[[$block findInst $name] findITerm X] getNet]
-    }
-    set diodes {}
-    foreach chain_net $nets {
-        foreach iterm [$chain_net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
-                lappend diodes [$iterm getInst]
-            }
-        }
-    }
-    foreach diode $diodes {
-        odb::dbInst_destroy $diode
-    }
-    foreach name $repeaters {
-        bypass_buffer [$block findInst $name]
-    }
-
-    # Points every 10 um along the path, upright leg first
-    lassign [beside_pin $pin] x0 y0
-    lassign [pin_xy [$port_buffer findITerm A]] x1 y1
-    set points {}
-    set steps_y [expr {int(abs($y1 - $y0) / 10.0)}]
-    for {set step 0} {$step <= $steps_y} {incr step} {
-        lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? 10.0 : -10.0) * $step}]]
-    }
-    set steps_x [expr {int(abs($x1 - $x0) / 10.0)}]
-    for {set step 1} {$step <= $steps_x} {incr step} {
-        lappend points [list [expr {$x0 + ($x1 > $x0 ? 10.0 : -10.0) * $step}] $y1]
-    }
-
-    # Farthest point outside the macros within reach, repeatedly
-    set chosen [list 0]
-    set reach_steps [expr {int($scan_reach / 10.0)}]
-    while {[llength $points] - 1 - [lindex $chosen end] > $reach_steps} {
-        set last [lindex $chosen end]
-        set next ""
-        for {set index [expr {min($last + $reach_steps, [llength $points] - 1)}]} {$index > $last} {incr index -1} {
-            if {![over_macro {*}[lindex $points $index]]} {
-                set next $index
-                break
-            }
-        }
-        if {$next eq ""} {
-            for {set index [expr {$last + $reach_steps}]} {$index < [llength $points]} {incr index} {
-                if {![over_macro {*}[lindex $points $index]]} {
-                    set next $index
-                    break
-                }
-            }
-        }
-        if {$next eq ""} {
-            break
-        }
-        lappend chosen $next
-    }
-
-    # Repeaters from the port end back to the partition
-    set load_pins [list [$port_buffer getName]/A]
-    foreach index [lreverse $chosen] {
-        set repeater [add_buffer scan $scan_cell [[$pin getNet] getName] $load_pins {*}[lindex $points $index]]
-        set load_pins [list [$repeater getName]/A]
-    }
-    puts [format "%s/scan_out: %d repeaters and %d diodes removed, %d repeaters placed over %.0f um" [$inst getName] \
-        [llength $repeaters] [llength $diodes] [llength $chosen] [expr {10.0 * ([llength $points] - 1)}]]
-}
-
-proc repair_scan_wires {} {
-    global block scan_wire_budget
-    set slow 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "matcher"} {
             continue
         }
-        lassign [scan_out_wire $inst] port port_buffer delay
-        puts [format "%s: %.3f ns from the partition pin at ss" $port $delay]
-        if {$delay > $scan_wire_budget} {
-            rebuild_scan_wire $inst $port_buffer
-            incr slow
+        regexp {(\d+)$} [$inst getName] -> chain
+        set port_driver [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+        set delay 0.0
+        foreach edge {rise fall} {
+            set arrival_port [get_property [sta::find_pin [[$port_driver getInst] getName]/X] arrival_max_$edge]
+            set arrival_pin [get_property [sta::find_pin [$inst getName]/scan_out] arrival_max_$edge]
+            set delay [expr {max($delay, $arrival_port - $arrival_pin)}]
         }
-    }
-    return $slow
-}
-
-proc slow_scan_wires {} {
-    global block scan_wire_budget
-    set slow 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "matcher" && [lindex [scan_out_wire $inst] 2] > $scan_wire_budget} {
-            incr slow
-        }
-    }
-    return $slow
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property [sta::find_pin $pin] arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
-# Takes out the delay stages ahead of a repeated branch's buffer, largest
-# first, while their delay at ss fits in what the repeaters added.
-proc rebalance_branches {} {
-    global block repeated_branches
-    dict for {branch record} $repeated_branches {
-        lassign $record loads before
-        set excess [expr {[mean_arrival $loads] - $before}]
-        set stages {}
-        set net [[[$block findInst $branch] findITerm A] getNet]
-        while {[set driver [driver_of $net]] ne "" && [string match ${branch}_delay* [[$driver getInst] getName]]} {
-            set stage [$driver getInst]
-            set delay [expr {[get_property [sta::find_pin [$stage getName]/X] arrival_max_rise]
-                - [get_property [sta::find_pin [$stage getName]/A] arrival_max_rise]}]
-            lappend stages [list $delay $stage]
-            set net [[$stage findITerm A] getNet]
-        }
-        set removed 0.0
-        set count 0
-        foreach entry [lsort -real -decreasing -index 0 $stages] {
-            lassign $entry delay stage
-            if {$removed + $delay <= $excess + 0.03} {
-                bypass_buffer $stage
-                set removed [expr {$removed + $delay}]
-                incr count
-            }
-        }
-        puts [format "%s: %.3f ns later with repeaters, %d of %d delay stages taken out (%.3f ns)" \
-            $branch $excess $count [llength $stages] $removed]
+        puts [format "scan_out\[%s\]: %.3f ns from the partition pin at ss" $chain $delay]
     }
 }
 
@@ -575,38 +396,13 @@ proc rebalance_branches {} {
 # halfway along the shortest path clear of the macros from its driver to
 # those inputs, which then drives them. repair_design, tried here first,
 # found such pins but left the worst of them at 0.755 ns: it had no
-# parasitics for the nets that the ECO had cut (EST-0027).
-#
-# A partition's scan_out wire is left to repair_scan_wires unless it is over
-# the limit itself: a buffer on the path clear of the macros would take the
-# wire round the partitions, past its budget, and the next round would
-# rebuild it again.
-#
-# Of the clock nets, only a branch between its buffer and the repeaters, or
-# between two repeaters, is split, with a clkbuf_8. One such segment was
-# routed 2.5 mm long for a 505 um gap beside the input region and reached
-# 1.46 ns. Splitting a tree's own nets would skew its sinks.
-proc on_scan_wire {net} {
+# parasitics for the nets that the ECO had cut (EST-0027). Clock nets and
+# the planned scan wires are left alone, so the tree stays as built.
+proc planned_scan_wire {net} {
     set driver [driver_of $net]
     set inst [$driver getInst]
-    return [expr {[string match eco_scan* [$inst getName]]
+    return [expr {[string match scan_wire* [$inst getName]]
         || ([[$inst getMaster] getName] eq "matcher" && [[$driver getMTerm] getName] eq "scan_out")}]
-}
-
-proc pin_slew {pin} {
-    set worst 0.0
-    foreach property {slew_max_rise slew_max_fall} {
-        set slew [get_property [sta::find_pin $pin] $property]
-        if {[string is double -strict $slew] && $slew > $worst} {
-            set worst $slew
-        }
-    }
-    return $worst
-}
-
-proc branch_segment {net} {
-    set driver [driver_of $net]
-    return [expr {$driver ne "" && [regexp {^(clk_bx_branch_|eco_repeater|eco_split)} [[$driver getInst] getName]]}]
 }
 
 proc slow_nets {violators} {
@@ -615,11 +411,15 @@ proc slow_nets {violators} {
     dict for {pin violation} $violators {
         lassign $violation section iterm
         set net [$iterm getNet]
-        if {$section eq "slew" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell
-                && ([$net getSigType] ne "CLOCK" || [branch_segment $net]) && [driver_of $net] ne ""
-                && (![on_scan_wire $net] || [pin_slew $pin] > 0.75)} {
-            dict lappend nets [$net getName] $pin
+        if {$section ne "slew" || ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $diode_cell
+                || [$net getSigType] eq "CLOCK" || [driver_of $net] eq ""} {
+            continue
         }
+        if {[planned_scan_wire $net]} {
+            puts "slow net [$net getName]: a planned scan wire, left as it is"
+            continue
+        }
+        dict lappend nets [$net getName] $pin
     }
     return $nets
 }
@@ -628,22 +428,7 @@ set split_cell sky130_fd_sc_hd__buf_8
 proc split_slow_nets {nets} {
     global block split_cell
     dict for {name pins} $nets {
-        # A net that this round's scan wire rebuild took out, or whose inputs
-        # it moved, has new repeaters already.
         set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            puts "slow net $name: taken out with the scan wire"
-            continue
-        }
-        set pins [lmap pin $pins {
-            set found [sta::find_pin $pin]
-            if {$found eq "NULL" || $found eq "" || [[sta::sta_to_db_pin $found] getNet] ne $net} continue
-            set pin
-        }]
-        if {![llength $pins]} {
-            puts "slow net $name: its inputs moved with the scan wire"
-            continue
-        }
         lassign [pin_xy [driver_of $net]] driver_x driver_y
         set load_x 0.0
         set load_y 0.0
@@ -653,141 +438,94 @@ proc split_slow_nets {nets} {
             set load_y [expr {$load_y + $y / [llength $pins]}]
         }
         set path [clear_path $driver_x $driver_y $load_x $load_y]
-        if {[$net getSigType] eq "CLOCK"} {
-            set buffer [add_buffer split $::repeater_cell $name $pins {*}[lindex $path [expr {[llength $path] / 2}]]]
-            [[$buffer findITerm X] getNet] setSigType CLOCK
-        } else {
-            add_buffer split $split_cell $name $pins {*}[lindex $path [expr {[llength $path] / 2}]]
-        }
+        add_buffer split $split_cell $name $pins {*}[lindex $path [expr {[llength $path] / 2}]]
         puts "slow net $name: [llength $pins] inputs behind a buffer"
+        dict incr ::edits "slow-net buffers"
     }
-}
-
-# Round 1: clock branches, macro outputs and antenna buffers
-extract_corners
-report_stage 5_3_eco_before
-set antennas [antenna_violations 0]
-global_route -start_incremental
-snapshot
-repair_scan_wires
-
-# Clock branches
-# The branch buffers of the SRAMs, clock gates and input region stand at the
-# root in the south band, and the tree builder put its first buffer beside
-# the sinks. The north-west SRAM's clock branch thus ran 2 mm unbuffered and
-# reached its tree with 1.76 ns of slew at ss. Each branch net with a pin
-# over 80% of the slew limit at ss gets clkbuf_8 repeaters, one for every
-# repeater_reach of its shortest path clear of the macros, spread evenly
-# along that path. The repeaters add more delay than the wire loses (1.1 ns
-# at ss on the north-west SRAM's port 0 registers), so once they are routed
-# the branch gives up delay stages of its balance for the difference.
-set repeater_reach 600.0
-set repeater_cell sky130_fd_sc_hd__clkbuf_8
-set repeated_branches {}
-set slow_branches {}
-set violators [limit_violators 0.6]
-dict for {pin violation} $violators {
-    set net [[lindex $violation 1] getNet]
-    dict set slow_branches [$net getName] $net
-}
-foreach net [dict values $slow_branches] {
-    set name [$net getName]
-    if {![string match clk_bx_branch_*_clock $name]} {
-        continue
-    }
-    lassign [pin_xy [driver_of $net]] driver_x driver_y
-    set loads {}
-    set load_x 0.0
-    set load_y 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            lassign [pin_xy $iterm] x y
-            set load_x [expr {$load_x + $x}]
-            set load_y [expr {$load_y + $y}]
-        }
-    }
-    set load_x [expr {$load_x / [llength $loads]}]
-    set load_y [expr {$load_y / [llength $loads]}]
-    set path [clear_path $driver_x $driver_y $load_x $load_y]
-    set length [expr {([llength $path] - 1) * $grid_step}]
-    if {$length <= $repeater_reach} {
-        continue
-    }
-    set count [expr {int(ceil($length / $repeater_reach)) - 1}]
-    set chosen {}
-    for {set step $count} {$step >= 1} {incr step -1} {
-        lappend chosen [lindex $path [expr {int(round(([llength $path] - 1) * $step / double($count + 1)))}]]
-    }
-    dict set repeated_branches [string range $name 0 end-6] [list $loads [mean_arrival $loads]]
-    set load_pins $loads
-    foreach point $chosen {
-        set repeater [add_buffer repeater $repeater_cell $name $load_pins {*}$point]
-        set load_pins [list [$repeater getName]/A]
-        [[$repeater findITerm X] getNet] setSigType CLOCK
-    }
-    puts [format "%s: %.0f um, %d repeaters" $name $length $count]
 }
 
 # Macro outputs
 # An SRAM or partition output whose net breaks 80% of the slew limit or
 # the pin's load limit at ss gets a buffer beside its pin.
 set output_cell sky130_fd_sc_hd__buf_8
-set buffered {}
-dict for {pin violation} $violators {
-    lassign $violation section iterm
-    set net [$iterm getNet]
-    set driver [driver_of $net]
-    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || [dict exists $buffered [$net getName]]} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+proc buffer_macro_outputs {violators} {
+    global output_cell
+    set buffered {}
+    dict for {pin violation} $violators {
+        lassign $violation section iterm
+        set net [$iterm getNet]
+        set driver [driver_of $net]
+        if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || [dict exists $buffered [$net getName]]
+                || [$net getSigType] eq "CLOCK"} {
+            continue
         }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        dict set buffered [$net getName] 1
+        add_buffer output $output_cell [$net getName] $loads {*}[beside_pin $driver]
+        puts "macro output [[$driver getInst] getName]/[[$driver getMTerm] getName]: $section, buffered at the pin"
+        dict incr ::edits "macro output buffers"
     }
-    dict set buffered [$net getName] 1
-    add_buffer output $output_cell [$net getName] $loads {*}[beside_pin $driver]
-    puts "macro output [[$driver getInst] getName]/[[$driver getMTerm] getName]: $section, buffered at the pin"
 }
 
-fix_antennas $antennas
-route_edits 1
-
-# Round 2 and later: hold, slews and what the antenna check still finds
-# The repeaters move the SRAMs' clocks, and the buffers add delay, so hold
-# is repaired on the extracted result of the round before. repair_timing
-# sees no parasitics on the nets that it creates itself, so it keeps
-# 0.05 ns of margin. It runs whenever the worst hold slack is under
-# hold_floor: one stage run ended at +0.003 ns, which a picosecond of
-# difference in sign-off's own timing would break.
+# Rounds
+# What routing leaves is mended in rounds on the extracted result of the
+# round before: slow signal nets, macro outputs, hold and antennas. No clock
+# cell is added, moved or resized here. repair_timing sees no parasitics on
+# the nets that it creates itself, so it keeps 0.05 ns of margin. It runs
+# whenever the worst hold slack is under hold_floor: one stage run ended at
+# +0.003 ns, which a picosecond of difference in sign-off's own timing
+# would break.
 set hold_floor 0.01
+set edits {}
+set last_drc_report $reports/5_2_route_drc.rpt
 extract_corners
-report_stage 5_3_eco_round_1
-for {set round 2} {$round <= 6} {incr round} {
+report_stage 5_3_eco_before
+scan_wire_delays
+for {set round 1} {$round <= 6} {incr round} {
     set antennas [antenna_violations $round]
     set hold [tcl::mathfunc::min {*}[lmap corner {ss ff} {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+    set output_violators [limit_violators 0.6]
     set slow_nets [slow_nets [limit_violators 0.675]]
-    if {![llength $antennas] && $hold >= $hold_floor && ![slow_scan_wires] && ![dict size $slow_nets]
-            && ($round > 2 || ![dict size $repeated_branches])} {
-        break
+    if {![llength $antennas] && $hold >= $hold_floor && ![dict size $slow_nets]} {
+        set outputs 0
+        dict for {pin violation} $output_violators {
+            set driver [driver_of [[lindex $violation 1] getNet]]
+            if {$driver ne "" && [[[$driver getInst] getMaster] isBlock]} {
+                incr outputs
+            }
+        }
+        if {!$outputs} {
+            break
+        }
     }
     global_route -start_incremental
     snapshot
-    if {$round == 2} {
-        rebalance_branches
-    }
-    repair_scan_wires
+    buffer_macro_outputs $output_violators
     split_slow_nets $slow_nets
     if {$hold < $hold_floor} {
+        set cells_before [llength [$block getInsts]]
         repair_timing -hold -hold_margin 0.05
+        dict incr edits "hold buffers" [expr {[llength [$block getInsts]] - $cells_before}]
     }
     fix_antennas $antennas
     route_edits $round
     extract_corners
     report_stage 5_3_eco_round_$round
+    scan_wire_delays
 }
+set edit_report [open $reports/5_3_eco_edits.rpt w]
+puts $edit_report "edits of the post-route stage, by class"
+foreach class {"slow-net buffers" "macro output buffers" "hold buffers" "antenna diodes" "antenna buffers"} {
+    puts $edit_report [format "%-22s %5d" $class [expr {[dict exists $edits $class] ? [dict get $edits $class] : 0}]]
+}
+puts $edit_report "rounds run: [expr {$round - 1}]"
+close $edit_report
+puts [exec cat $reports/5_3_eco_edits.rpt]
 
 # Result
 set_max_transition 0.75 [current_design]

@@ -267,10 +267,21 @@ set ring_height [snap_up [expr {[cell_area u_ring/u_ring_node/*] / 0.4 / ($strip
 set ring_bottom [expr {$die_height - $ring_height}]
 fence ring_node {u_ring/u_ring_node/*} [list $strip_left $ring_bottom $strip_right $die_height]
 
-# Input region between the SRAM rows: capture, delay lines, lookups,
-# configuration banks and SRAM port 0 sequencing
-fence input {u_capture/* u_delay* u_lookup* u_ring/u_config_bank/* u_ring/u_map_access/*} \
-    [list 0 [expr {$south_sram_top + $clear_y}] $strip_west [expr {$north_sram - $clear_y}]]
+# Input region between the SRAM rows
+# The capture and the anode delay lines read the chamber pins, each chamber
+# bit going to a capture gate and eight delay entries, so they sit in the
+# region's west mouth against the pins, sized for 50% utilization. Left to
+# wirelength, the placer pulled them 500 to 600 um east towards the event
+# words, and those chamber nets carried two thirds of the top's antenna
+# diodes. Lookups, configuration banks and SRAM port 0 sequencing take the
+# rest of the region.
+set input_bottom [expr {$south_sram_top + $clear_y}]
+set input_top [expr {$north_sram - $clear_y}]
+set capture_cells {u_capture/* u_delay*}
+set capture_east [snap_up [expr {[cell_area $capture_cells] / 0.5 / ($input_top - $input_bottom)}] $grid_x]
+fence capture $capture_cells [list 0 $input_bottom $capture_east $input_top]
+fence input {u_lookup* u_ring/u_config_bank/* u_ring/u_map_access/*} \
+    [list [expr {$capture_east + $clear_x}] $input_bottom $strip_west $input_top]
 
 # Input strip: event words for the west partitions and the east halves
 fence event_words {u_events/*} [list $strip_left 0 $strip_right $ring_bottom]

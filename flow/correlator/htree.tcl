@@ -173,19 +173,19 @@ proc add_leg {prefix x1 y1 x2 y2 layer input_net} {
 }
 
 # Sinks of the top
-# Everything on clk_bx apart from the partitions hangs from the trunk point
-# on its side: west of the array (input region, strip, SRAMs, ring node),
-# in the spine (stations) or east of it (output region). Within a side each
-# unit gets a branch of its own, so that cts.tcl can balance it alone. The
-# clock pins of each SRAM and every clock gate are branches too, since the
-# tree builder balances neither macros nor gated nets against plain flops.
-# With the eight SRAM pins on one branch, its two leaf nets spanned the die
-# and the pins saw 0.74 ns of slew at ss.
-proc sink_group {inst side} {
+# Everything on clk_bx apart from the partitions hangs from the tree on its
+# side: west of the array (input region, strip, SRAMs), in the spine
+# (stations) or east of it (output region). Within a side each unit gets a
+# branch of its own, so that cts.tcl can balance it alone. Every SRAM clock
+# pin and every clock gate is a branch too, since the tree builder balances
+# neither macros nor gated nets against plain flops. The capture and the
+# delay lines at the input region's west mouth are a branch apart from the
+# rest of the region.
+proc sink_group {inst side {pin ""}} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match sky130_sram_* $master]} {
-        return [lindex [split $name /] 0]_clocks
+        return [lindex [split $name /] 0]_$pin
     }
     if {[string match *dlclkp* $master]} {
         return gate_[string map {/ _} [regsub {/u_cell$} $name ""]]
@@ -193,7 +193,11 @@ proc sink_group {inst side} {
     if {[regexp {^(u_sram\d+)/access_read_data} $name -> unit]} {
         return ${unit}_port0
     }
-    foreach {pattern group} {u_events/* events u_station_north/*_half* station_north_words
+    if {[regexp {^(u_sram\d+)/lookup_data} $name -> unit]} {
+        return ${unit}_port1
+    }
+    foreach {pattern group} {u_capture/* capture u_delay* capture
+            u_events/* events u_station_north/*_half* station_north_words
             u_station_north/event_strobe* station_north_words u_station_north/second_half_due* station_north_words
             u_station_north/* station_north_results u_station_south/*_half* station_south_words
             u_station_south/event_strobe* station_south_words u_station_south/second_half_due* station_south_words
@@ -222,7 +226,7 @@ foreach iterm [$clock_net getITerms] {
     } else {
         utl::error FLW 12 "clock sink [$inst getName]/[[$iterm getMTerm] getName] lies over a partition column"
     }
-    set group [sink_group $inst $side]
+    set group [sink_group $inst $side [[$iterm getMTerm] getName]]
     dict lappend groups $group $iterm
     dict set group_sides $group $side
 }
@@ -250,6 +254,7 @@ foreach arm {west east} column {0 1} {
     set arm_start [add_buffer clk_bx_${arm}_arm $trunk_cell $spine_x $channel_y $centre_net]
     set arm_net [add_leg clk_bx_$arm $spine_x $channel_y $column_x $channel_y met5 $arm_start]
     dict set arm_ends $arm $arm_net
+    dict set arm_x $arm $column_x
     foreach inst $matchers {
         if {[to_microns [[$inst getBBox] xMin]] != [lindex $west_edge $column]} {
             continue
@@ -269,31 +274,169 @@ foreach arm {west east} column {0 1} {
     }
 }
 
+# West side
+# The input region, the SRAMs and their edge channels get an arm of their
+# own, so that no branch of theirs is driven straight from the root. It
+# leaves the root west along the south band and climbs the strip to the
+# middle channel's line, then runs west on met5 along that line, which
+# crosses the input region clear of the macros. It has branch points in
+# the strip, in the gap between the SRAM columns and at the centre of the
+# capture logic in the west mouth. Taken from the west arm's end instead,
+# it put the input region's registers 1.5 ns after the partitions' target.
+# From the gap or the west channel a feeder climbs on met4 to each SRAM's
+# edge channel, where the SRAM's port 0 registers and clk0 pin take the
+# clock. Every SRAM clock pin then has its branch buffer beside it, and the
+# balancing in cts.tcl sees the whole branch.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
+        lappend srams $inst
+    }
+}
+set core [$block getCoreArea]
+set sram_left {}
+set sram_right {}
+set sram_low {}
+set sram_high {}
+foreach inst $srams {
+    set box [$inst getBBox]
+    lappend sram_left [to_microns [$box xMin]]
+    lappend sram_right [to_microns [$box xMax]]
+    lappend sram_low [to_microns [$box yMin]]
+    lappend sram_high [to_microns [$box yMax]]
+}
+set sram_left [lsort -real -unique $sram_left]
+set sram_right [lsort -real -unique $sram_right]
+if {[llength $srams] != 4 || [llength $sram_left] != 2} {
+    utl::error FLW 15 "the SRAMs do not form two columns"
+}
+set strip_x [expr {([lindex $sram_right end] + [lindex $west_edge 0]) / 2}]
+set gap_x [expr {([lindex $sram_right 0] + [lindex $sram_left 1]) / 2}]
+set west_x [expr {([to_microns [$core xMin]] + [lindex $sram_left 0]) / 2}]
+set north_edge_y [expr {([tcl::mathfunc::max {*}$sram_high] + [to_microns [$core yMax]]) / 2}]
+set south_edge_y [expr {([to_microns [$core yMin]] + [tcl::mathfunc::min {*}$sram_low]) / 2}]
+puts [format "west side: strip at x %.2f, gap at x %.2f, west channel at x %.2f, edge channels at y %.2f and %.2f" \
+    $strip_x $gap_x $west_x $south_edge_y $north_edge_y]
+
+proc centroid {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + [to_microns $x]}]
+        set sum_y [expr {$sum_y + [to_microns $y]}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+set mouth_x $west_x
+if {[dict exists $groups capture]} {
+    set mouth_x [lindex [centroid [dict get $groups capture]] 0]
+}
+
+set west_net [add_leg clk_bx_west_side_south $pin_x $south_band_y $strip_x $south_band_y met5 $root_net]
+set west_net [add_leg clk_bx_west_side_strip $strip_x $south_band_y $strip_x $channel_y met4 $west_net]
+set branch_points {}
+dict set branch_points strip [list $strip_x $channel_y $west_net]
+set west_net [add_leg clk_bx_west_side_gap $strip_x $channel_y $gap_x $channel_y met5 $west_net]
+dict set branch_points gap [list $gap_x $channel_y $west_net]
+set west_net [add_leg clk_bx_west_side_mouth $gap_x $channel_y $mouth_x $channel_y met5 $west_net]
+dict set branch_points mouth [list $mouth_x $channel_y $west_net]
+
+proc nearest_point {x y} {
+    global branch_points
+    set best ""
+    dict for {name point} $branch_points {
+        lassign $point point_x point_y net
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $name]
+        }
+    }
+    return [lindex $best 1]
+}
+
+# Feeders to the edge channels
+# Each climbs the channel nearer to its SRAM's port 0 registers.
+set feeders {}
+set edge_ys {}
+foreach inst $srams {
+    set unit [lindex [split [$inst getName] /] 0]
+    set registers_x [lindex [centroid [dict get $groups ${unit}_port0]] 0]
+    set climb_x [expr {abs($registers_x - $gap_x) < abs($registers_x - $west_x) ? $gap_x : $west_x}]
+    set source [lindex [dict get $branch_points [nearest_point $climb_x $channel_y]] 2]
+    set edge_y [expr {[$inst getOrient] eq "MX" ? $north_edge_y : $south_edge_y}]
+    dict set edge_ys $unit $edge_y
+    set feeder_net [add_buffer clk_bx_feeder_$unit $trunk_cell $climb_x $channel_y $source]
+    dict set feeders $unit [add_leg clk_bx_feeder_${unit}_edge $climb_x $channel_y $climb_x $edge_y met4 $feeder_net]
+}
+
+# A point outside the macro edge nearest to a pin
+proc beside_macro {iterm distance} {
+    lassign [$iterm getAvgXY] found x y
+    set x [to_microns $x]
+    set y [to_microns $y]
+    set box [[$iterm getInst] getBBox]
+    set gaps [list [expr {$x - [to_microns [$box xMin]]}] [expr {[to_microns [$box xMax]] - $x}] \
+        [expr {$y - [to_microns [$box yMin]]}] [expr {[to_microns [$box yMax]] - $y}]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { return [list [expr {[to_microns [$box xMin]] - $distance}] $y] }
+        1 { return [list [expr {[to_microns [$box xMax]] + $distance}] $y] }
+        2 { return [list $x [expr {[to_microns [$box yMin]] - $distance}]] }
+        3 { return [list $x [expr {[to_microns [$box yMax]] + $distance}]] }
+    }
+}
+
 # Branches of the top's own trees
 # Registers on either side of a partition boundary take their clock from
 # that partition column's split buffer, so that the two clocks of each
 # boundary path share the trunk down to the column and only the tap and the
 # local trees see on-chip variation apart. These are the west words, the
 # stations' halves of the east words, the stations' split of the west
-# results and the output region. The other west groups hang from the root
-# and the rest of the spine from the array centre. cts.tcl builds the trees
-# below the branches.
-set branch_sources [list west $root_net spine $centre_net east [dict get $arm_ends east]]
+# results and the output region. The rest of the spine hangs from the
+# array centre. On the west side, an SRAM's clk0 pin and port 0 registers
+# hang from its feeder, a clk1 pin from the nearest branch point, with the
+# branch buffer beside the pin, and every other group from the branch point
+# nearest its sinks. A clock gate adds a stage of its own, so its branch
+# takes the clock from the branch point before the nearest one, with its
+# buffer at the nearest; from the nearest, the delay lines' gates were
+# 0.3 ns past the target. cts.tcl builds the trees below the branches.
+set branch_sources [list spine $centre_net east [dict get $arm_ends east]]
 set column_sources [list events [dict get $arm_ends west] \
     station_north_results [dict get $arm_ends west] station_south_results [dict get $arm_ends west] \
     station_north_words [dict get $arm_ends east] station_south_words [dict get $arm_ends east]]
 dict for {group pins} $groups {
+    set place ""
     if {[dict exists $column_sources $group]} {
         set source [dict get $column_sources $group]
-    } else {
+    } elseif {[dict get $group_sides $group] ne "west"} {
         set source [dict get $branch_sources [dict get $group_sides $group]]
-    }
-    foreach iterm [$source getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
+    } elseif {[regexp {^(u_sram\d+)_(clk0|port0)$} $group -> unit kind]} {
+        set source [dict get $feeders $unit]
+        if {$kind eq "clk0"} {
+            set place [beside_macro [lindex $pins 0] 6.0]
+        } else {
+            set place [list [lindex [centroid $pins] 0] [dict get $edge_ys $unit]]
         }
+    } elseif {[regexp {^u_sram\d+_clk1$} $group]} {
+        set place [beside_macro [lindex $pins 0] 6.0]
+        set source [lindex [dict get $branch_points [nearest_point {*}$place]] 2]
+    } elseif {[string match gate_* $group]} {
+        set point [nearest_point {*}[centroid $pins]]
+        set point [lindex [dict keys $branch_points] [expr {max(0, [lsearch -exact [dict keys $branch_points] $point] - 1)}]]
+        set source [lindex [dict get $branch_points $point] 2]
+        set place [lrange [dict get $branch_points [nearest_point {*}[centroid $pins]]] 0 1]
+    } else {
+        set source [lindex [dict get $branch_points [nearest_point {*}[centroid $pins]]] 2]
     }
-    set branch_net [add_buffer clk_bx_branch_$group $trunk_cell [to_microns $x] [to_microns $y] $source]
+    if {$place eq ""} {
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+            }
+        }
+        set place [list [to_microns $x] [to_microns $y]]
+    }
+    set branch_net [add_buffer clk_bx_branch_$group $trunk_cell {*}$place $source]
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $branch_net

@@ -84,12 +84,114 @@ source flow/correlator/move_off_macros.tcl
 # conb_1 beside some cells breaks a diffusion rule (npc.2), so it keeps one
 # site clear on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-foreach round {1 2} {
-    estimate_parasitics -placement
-    repair_design -slew_margin 10 -cap_margin 10
-    move_off_macros
-    detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+move_off_macros
+detailed_placement
+
+# Macro input drivers
+# The SRAM and partition inputs carry only the assumed 0.06 um2 of gate
+# area, and the last wire of a repaired net, often hundreds of microns
+# long, needed up to 55 diodes there. Every such pin whose driver stands
+# more than macro_input_reach away gets a buf_8 of its own 4 um outside the
+# macro edge, so the long wire ends on 0.74 um2 of gate. A tied pin gets a
+# tie cell of its own there instead. Later timing repair keeps its buffers
+# (-skip_buffer_removal).
+set macro_input_reach 100.0
+set macro_input_cell sky130_fd_sc_hd__buf_8
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+proc outside_macro {iterm distance} {
+    lassign [pin_point $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set edges [list [expr {$x - [ord::dbu_to_microns [$box xMin]]}] [expr {[ord::dbu_to_microns [$box xMax]] - $x}] \
+        [expr {$y - [ord::dbu_to_microns [$box yMin]]}] [expr {[ord::dbu_to_microns [$box yMax]] - $y}]]
+    switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+        0 { return [list [expr {[ord::dbu_to_microns [$box xMin]] - $distance}] $y] }
+        1 { return [list [expr {[ord::dbu_to_microns [$box xMax]] + $distance}] $y] }
+        2 { return [list $x [expr {[ord::dbu_to_microns [$box yMin]] - $distance}]] }
+        3 { return [list $x [expr {[ord::dbu_to_microns [$box yMax]] + $distance}]] }
+    }
+}
+
+set pin_buffers 0
+set pin_ties 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [pin_point $iterm] x y
+        lassign [pin_point $driver] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $macro_input_reach} {
+            continue
+        }
+        lassign [outside_macro $iterm 4.0] new_x new_y
+        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+        if {[[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            set tie [odb::dbInst_create $block $tie_master macro_tie_$pin_ties]
+            $tie setLocation [ord::microns_to_dbu $new_x] [ord::microns_to_dbu $new_y]
+            $tie setPlacementStatus PLACED
+            set tie_net [odb::dbNet_create $block macro_tie_${pin_ties}_net]
+            [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+            $iterm disconnect
+            $iterm connect $tie_net
+            incr pin_ties
+        } else {
+            insert_buffer -buffer_cell $macro_input_cell -load_pins [sta::find_pin $pin_name] \
+                -location [list $new_x $new_y] -buffer_name macro_input -net_name macro_input_net
+            incr pin_buffers
+        }
+    }
+}
+utl::info FLW 4 "$pin_buffers macro inputs buffered at the pin, $pin_ties tied at the pin"
+
+# Tie cells left without a load
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        continue
+    }
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set loaded 1
+        }
+    }
+    if {!$loaded} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                $iterm disconnect
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+move_off_macros
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 global_route -start_incremental
 repair_design -slew_margin 50 -cap_margin 50
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

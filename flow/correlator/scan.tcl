@@ -218,13 +218,188 @@ foreach chain {4 5 6 7} {
     set ends($chain) [list $input_buffer $output_buffer]
 }
 
+# Partition scan wires
+# A partition's scan_in and scan_out run from the south edge to the middle
+# channel, 600 to 1,300 um round or over the partitions. The partitions'
+# budgets leave the scan_out wire 1.8 ns at ss, and repair after global
+# routing left up to eight small repeaters on a detour there, so the wire
+# is planned now: the buffers that placement put on it go, and buf_12
+# repeaters stand beside the partition pin and then at the farthest point
+# outside the macros within scan_reach along an L-shaped path, upright leg
+# first from the partition, so that the wire crosses the partition on
+# met5. Later timing repair keeps them (-skip_buffer_removal).
+set scan_reach 500.0
+set scan_cell sky130_fd_sc_hd__buf_12
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] offset {-5 -5 5 5} {
+            expr {[ord::dbu_to_microns $value] + $offset}
+        }]
+    }
+}
+
+proc over_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc beside_pin {iterm} {
+    lassign [pin_point $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set edges [list [expr {$x - [ord::dbu_to_microns [$box xMin]]}] [expr {[ord::dbu_to_microns [$box xMax]] - $x}] \
+        [expr {$y - [ord::dbu_to_microns [$box yMin]]}] [expr {[ord::dbu_to_microns [$box yMax]] - $y}]]
+    switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+        0 { return [list [expr {[ord::dbu_to_microns [$box xMin]] - 4}] $y] }
+        1 { return [list [expr {[ord::dbu_to_microns [$box xMax]] + 4}] $y] }
+        2 { return [list $x [expr {[ord::dbu_to_microns [$box yMin]] - 4}]] }
+        3 { return [list $x [expr {[ord::dbu_to_microns [$box yMax]] + 4}]] }
+    }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Buffers from a driver to one load, in order
+proc buffers_between {driver load} {
+    set buffers {}
+    set net [$driver getNet]
+    while {$net ne [$load getNet]} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "" || [llength [$net getITerms]] != 2} {
+            utl::error FLW 36 "no buffer chain from [[$driver getInst] getName] to [[$load getInst] getName]"
+        }
+        lappend buffers $next
+        set net [[$next findITerm X] getNet]
+    }
+    return $buffers
+}
+
+proc bypass_buffer {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+proc plan_scan_wire {partition_pin port_buffer} {
+    global scan_reach scan_cell
+    set partition [$partition_pin getInst]
+    set outgoing [$partition_pin isOutputSignal]
+    if {$outgoing} {
+        set buffers [buffers_between $partition_pin [$port_buffer findITerm A]]
+    } else {
+        set buffers [buffers_between [$port_buffer findITerm X] $partition_pin]
+    }
+    foreach buffer $buffers {
+        bypass_buffer $buffer
+    }
+
+    # Points every 10 um, upright leg first from the partition
+    lassign [beside_pin $partition_pin] x0 y0
+    lassign [pin_point [$port_buffer findITerm [expr {$outgoing ? "A" : "X"}]]] x1 y1
+    set points {}
+    for {set step 0} {$step <= int(abs($y1 - $y0) / 10.0)} {incr step} {
+        lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? 10.0 : -10.0) * $step}]]
+    }
+    for {set step 1} {$step <= int(abs($x1 - $x0) / 10.0)} {incr step} {
+        lappend points [list [expr {$x0 + ($x1 > $x0 ? 10.0 : -10.0) * $step}] $y1]
+    }
+
+    # Farthest point outside the macros within reach, repeatedly
+    set chosen [list 0]
+    set reach_steps [expr {int($scan_reach / 10.0)}]
+    while {[llength $points] - 1 - [lindex $chosen end] > $reach_steps} {
+        set last [lindex $chosen end]
+        set next ""
+        for {set index [expr {$last + $reach_steps}]} {$index > $last} {incr index -1} {
+            if {![over_macro {*}[lindex $points $index]]} {
+                set next $index
+                break
+            }
+        }
+        if {$next eq ""} {
+            for {set index [expr {$last + $reach_steps}]} {$index < [llength $points]} {incr index} {
+                if {![over_macro {*}[lindex $points $index]]} {
+                    set next $index
+                    break
+                }
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        lappend chosen $next
+    }
+
+    # Repeaters, each inserted ahead of the last one placed
+    if {$outgoing} {
+        set load [$port_buffer findITerm A]
+        set order [lreverse $chosen]
+    } else {
+        set load $partition_pin
+        set order $chosen
+    }
+    set repeaters {}
+    foreach index $order {
+        set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+        insert_buffer -buffer_cell $scan_cell -load_pins [sta::find_pin $load_name] \
+            -location [lindex $points $index] -buffer_name scan_wire -net_name scan_wire_net
+        set repeater [[driver_of [$load getNet]] getInst]
+        lappend repeaters $repeater
+        set load [$repeater findITerm A]
+    }
+    puts [format "%s/%s: %d buffers taken out, %d repeaters over %.0f um" [$partition getName] \
+        [[$partition_pin getMTerm] getName] [llength $buffers] [llength $repeaters] [expr {10.0 * ([llength $points] - 1)}]]
+}
+
+source flow/correlator/libraries.tcl
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "matcher"} {
+        continue
+    }
+    regexp {(\d+)$} [$inst getName] -> chain
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    plan_scan_wire [$inst findITerm scan_out] [[driver_of [$out_port getNet]] getInst]
+    plan_scan_wire [$inst findITerm scan_in] [[lindex [[$in_port getNet] getITerms] 0] getInst]
+}
+
 # Repair and legalization
 # Most top flops sit hundreds of microns from the south edge, so the hops to
 # and from the pins and between regions are long wires on flop outputs. They
 # get buffers now, with the placement stage's margins, and any buffer that
 # lands on a macro is moved off it first.
-source flow/correlator/libraries.tcl
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 read_sdc flow/correlator/correlator.sdc
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_routing_layers -signal met1-met5 -clock met3-met5
