@@ -31,7 +31,7 @@ help:
 	@echo "checks:     fourstate fourstate-netlist"
 	@echo "CI:         ci ci-flow check-floorplan-ci"
 	@echo "sign-off:   signoff"
-	@echo "hand-off:   handoff handoff-cases"
+	@echo "hand-off:   handoff handoff-cases abstract-pins"
 
 # Matcher partition
 # Each stage depends on a stamp that changes only when the content of its
@@ -476,6 +476,20 @@ handoff: $(handoff_views) handoff-cases
 # The cases read the partition's .lyt copy for its fill layers.
 handoff-cases: $(handoff_work)/matcher/klayout.lyt
 	flow/handoff/handoff.sh cases
+
+# The top's abstract keeps release 1.0's pins, so the chip's integration
+# views still fit. The bad case moves the clock pin by one met2 track.
+.PHONY: abstract-pins
+abstract-pins: $(handoff)/correlator/correlator.lef
+	scripts/abstract_pins.py $< tests/fixtures/correlator_1_0_pins.txt
+	@mkdir -p $(handoff_work)/cases
+	awk '/^  PIN clk_bx$$/ { moved = 1 } moved && /RECT/ { $$2 += 0.46; $$4 += 0.46; moved = 0 } { print }' $< \
+		> $(handoff_work)/cases/moved_clock_pin.lef
+	@if scripts/abstract_pins.py $(handoff_work)/cases/moved_clock_pin.lef tests/fixtures/correlator_1_0_pins.txt \
+			> $(handoff_work)/cases/moved_clock_pin.log; then \
+		echo "abstract-pins: the moved clock pin passed"; exit 1; \
+	fi
+	@grep '^FAIL abstract' $(handoff_work)/cases/moved_clock_pin.log | sed 's/^/case moved_clock_pin: /'
 
 # Continuous integration
 # The matcher runs through placement under build/ci, with its checks.
