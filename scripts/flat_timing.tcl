@@ -25,6 +25,8 @@ file mkdir $out_dir
 set summary [open $out_dir/summary_$corner.txt w]
 set paths_file $out_dir/paths_$corner.rpt
 file delete $paths_file
+set clock_file $out_dir/clock_$corner.txt
+file delete $clock_file
 set failures 0
 
 proc line {text} {
@@ -265,8 +267,9 @@ foreach partition $partitions {
 }
 
 # Flat clock figures at ss
-# Tap arrivals at the partitions' clock pins, and insertion and skew over
-# every register of both levels, against the specification's limits.
+# Tap arrivals at the partitions' clock pins, then insertion and skew over
+# every sink of clk_bx in both levels: the top's flops, the flops behind its
+# clock gates, the eight SRAM clock pins and the partitions' flops.
 set tap_spread_limit 0.100
 set insertion_limit 6.0
 set skew_limit 0.7
@@ -291,16 +294,113 @@ if {$corner eq "ss"} {
         verdict [expr {$spread <= $tap_spread_limit}] [format "tap spread %.1f ps (limit %.0f ps)" \
             [expr {1000 * $spread}] [expr {1000 * $tap_spread_limit}]]
     }
-    set times [dict get $arrivals all]
-    if {[llength $times] == 0} {
-        verdict 0 "insertion and skew: no register arrivals"
+
+    # Every sink is taken at the late arrival of the rising edge
+    # (arrival_max_rise, with the late derate), as the tree-stage reports
+    # take it. Every sink of both levels is clocked on that edge, and the
+    # late arrival is the one the insertion limit bounds. The midpoint
+    # latencies above stay for the port budgets only.
+    source scripts/clock_sinks.tcl
+    set sinks [clock_sinks]
+    foreach name [dict get $sinks sram_missing] {
+        verdict 0 "SRAM clock pin $name is not in the netlist"
+    }
+    set kinds {top "top flops" gated "gated flops" sram "SRAM pins" partition "partition flops"}
+    set all_sinks {}
+    set complete 1
+    foreach {kind label} $kinds {
+        set found {}
+        set unclocked {}
+        foreach pin [dict get $sinks $kind] {
+            set time [rise_arrival $pin]
+            if {$time eq ""} {
+                lappend unclocked [get_full_name $pin]
+            } else {
+                lappend found [list $time [get_full_name $pin]]
+            }
+        }
+        if {$kind eq "sram"} {
+            foreach name $unclocked {
+                verdict 0 "SRAM clock pin $name has no clk_bx arrival"
+            }
+        } elseif {[llength $unclocked]} {
+            verdict 0 "$label: [llength $unclocked] without a clk_bx arrival, such as [lindex $unclocked 0]"
+        }
+        if {[llength $unclocked]} {
+            set complete 0
+        }
+        if {![llength $found]} {
+            verdict 0 "$label: no clk_bx sink found"
+            set complete 0
+            continue
+        }
+        set found [lsort -real -index 0 $found]
+        set note ""
+        if {$kind eq "partition"} {
+            set note ", [llength [dict get $sinks partition_gated]] of them behind clock gates"
+        } elseif {$kind eq "gated"} {
+            set top_gates 0
+            foreach pin [dict get $sinks gates] {
+                if {[partition_of [get_full_name $pin]] eq ""} {
+                    incr top_gates
+                }
+            }
+            set note " behind $top_gates clock gates"
+        }
+        line [format "sinks, %-15s %5d%s: earliest %.3f ns at %s, latest %.3f ns at %s" $label [llength $found] $note \
+            {*}[lindex $found 0] {*}[lindex $found end]]
+        lappend all_sinks {*}$found
+    }
+    if {[llength [dict get $sinks sram]] != 8} {
+        set complete 0
+    }
+
+    if {$complete} {
+        set all_sinks [lsort -real -index 0 $all_sinks]
+        lassign [lindex $all_sinks 0] earliest earliest_pin
+        lassign [lindex $all_sinks end] latest latest_pin
+        set skew [expr {$latest - $earliest}]
+        line [format "clk_bx over %d sinks: earliest %.3f ns at %s, latest %.3f ns at %s" \
+            [llength $all_sinks] $earliest $earliest_pin $latest $latest_pin]
+        set failed {}
+        if {$latest > $insertion_limit} {
+            lappend failed insertion
+        }
+        if {$skew > $skew_limit} {
+            lappend failed skew
+        }
+        verdict [expr {$latest <= $insertion_limit}] [format "insertion delay %.3f ns at %s (limit %.1f ns)" \
+            $latest $latest_pin $insertion_limit]
+        verdict [expr {$skew <= $skew_limit}] [format "skew %.3f ns over %d sinks, %.3f ns at %s to %.3f ns at %s (limit %.1f ns)" \
+            $skew [llength $all_sinks] $earliest $earliest_pin $latest $latest_pin $skew_limit]
+
+        # The clock report reads this file. It is written only when every
+        # figure is complete, so that a failed measurement leaves no file.
+        set channel [open $clock_file w]
+        puts $channel "corner ss"
+        puts $channel "top_netlist $top_netlist"
+        puts $channel "top_spef $top_spef"
+        puts $channel [format "skew_ns %.3f" $skew]
+        puts $channel [format "insertion_ns %.3f" $latest]
+        puts $channel "earliest_pin $earliest_pin"
+        puts $channel [format "earliest_ns %.3f" $earliest]
+        puts $channel "latest_pin $latest_pin"
+        puts $channel [format "latest_ns %.3f" $latest]
+        puts $channel "sinks [llength $all_sinks]"
+        foreach {kind label} $kinds {
+            puts $channel "sinks_$kind [llength [dict get $sinks $kind]]"
+        }
+        puts $channel "skew_limit_ns $skew_limit"
+        puts $channel "insertion_limit_ns $insertion_limit"
+        if {[llength $failed]} {
+            puts $channel "verdict FAIL [join $failed ,]"
+        } else {
+            puts $channel "verdict PASS"
+        }
+        close $channel
+        line "clock figures written to $clock_file"
     } else {
-        set latest [tcl::mathfunc::max {*}$times]
-        set earliest [tcl::mathfunc::min {*}$times]
-        verdict [expr {$latest <= $insertion_limit}] [format "insertion delay %.3f ns over %d registers of both levels (limit %.1f ns)" \
-            $latest [llength $times] $insertion_limit]
-        verdict [expr {$latest - $earliest <= $skew_limit}] [format "skew %.3f ns, %.3f to %.3f ns (limit %.1f ns)" \
-            [expr {$latest - $earliest}] $earliest $latest $skew_limit]
+        verdict 0 "insertion and skew: not every clk_bx sink has an arrival, so no figure is given"
     }
 }
 
