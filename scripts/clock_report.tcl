@@ -1,4 +1,4 @@
-# Tap spread, insertion delay and skew of clk_bx at ss, against their limits
+# clk_bx at ss: tree and tap spread from the database, insertion and skew from the flat run
 
 set spread_limit 0.100
 set insertion_limit 6.0
@@ -50,7 +50,9 @@ foreach iterm [[$block findNet clk_bx] getITerms] {
         set built 0
     }
 }
-if {!$built} {
+if {$built} {
+    puts "PASS clock tree: clk_bx drives buffers only"
+} else {
     puts "FAIL clock tree: clk_bx is not propagated or still drives its sinks directly"
     incr failures
 }
@@ -77,51 +79,92 @@ if {[llength $taps] == 4} {
 }
 result "tap spread" $spread [expr {1000 * $spread_limit}] ps
 
-# Top registers
-# Flops and SRAM clock pins of the top, clock gates and partitions aside
-set arrivals {}
-set missing {}
-set latest ""
-set earliest ""
-foreach pin [get_pins -of_objects [all_registers -clock clk_bx] -filter "is_clock==1"] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {$cell eq "matcher" || [string match *dlclkp* $cell]} {
-        continue
-    }
-    set time ""
-    if {$built} {
-        set time [arrival $pin]
-    }
-    if {$time eq ""} {
-        lappend missing [get_full_name $pin]
-        continue
-    }
-    lappend arrivals $time
-    if {$latest eq "" || $time > [lindex $latest 0]} {
-        set latest [list $time [get_full_name $pin]]
-    }
-    if {$earliest eq "" || $time < [lindex $earliest 0]} {
-        set earliest [list $time [get_full_name $pin]]
-    }
+# Insertion and skew
+# Both come from the flat run of both levels with extracted parasitics,
+# which times every sink of clk_bx (the SRAM clock pins and the partitions'
+# flops among them). The placement estimate of this database is not used for
+# them, so the two runs can never give two figures.
+set fields {corner skew_ns insertion_ns earliest_pin earliest_ns latest_pin latest_ns sinks verdict}
+set flat [dict create]
+set flat_file ""
+set complete 0
+if {[info exists ::env(FLAT_CLOCK)]} {
+    set flat_file $::env(FLAT_CLOCK)
 }
-if {[llength $missing] > 0} {
-    puts "FAIL registers: [llength $missing] without a clock arrival, such as [lindex $missing 0]"
+if {$flat_file eq ""} {
+    puts "FAIL flat clock figures: FLAT_CLOCK does not name the flat run's clock file"
     incr failures
-}
-set insertion ""
-set skew ""
-if {[llength $arrivals] > 0 && [llength $missing] == 0} {
-    set insertion [lindex $latest 0]
-    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    puts [format "registers: %d, mean arrival %.3f ns, earliest %.3f ns at %s, latest %.3f ns at %s" \
-        [llength $arrivals] [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-        {*}$earliest {*}$latest]
-} elseif {[llength $arrivals] == 0 && [llength $missing] == 0} {
-    puts "FAIL registers: none found on clk_bx"
+} elseif {[catch {open $flat_file} channel]} {
+    puts "FAIL flat clock figures: $flat_file cannot be read"
     incr failures
+} else {
+    foreach text [split [read $channel] \n] {
+        if {[regexp {^(\S+) (.+)$} [string trim $text] -> key value]} {
+            dict set flat $key $value
+        } elseif {[string trim $text] ne ""} {
+            puts "FAIL flat clock figures: line not understood in $flat_file: $text"
+            incr failures
+        }
+    }
+    close $channel
+    set complete 1
 }
-result "insertion delay" $insertion $insertion_limit ns
-result "skew" $skew $skew_limit ns
+foreach key $fields {
+    if {$complete && ![dict exists $flat $key]} {
+        puts "FAIL flat clock figures: $flat_file has no $key"
+        incr failures
+        set complete 0
+    }
+}
+if {$complete} {
+    foreach key {skew_ns insertion_ns earliest_ns latest_ns} {
+        if {![string is double -strict [dict get $flat $key]]} {
+            puts "FAIL flat clock figures: $key in $flat_file is not a number"
+            incr failures
+            set complete 0
+        }
+    }
+    if {![string is integer -strict [dict get $flat sinks]] || [dict get $flat sinks] <= 0} {
+        puts "FAIL flat clock figures: sinks in $flat_file is not a count"
+        incr failures
+        set complete 0
+    }
+    if {[dict get $flat corner] ne "ss"} {
+        puts "FAIL flat clock figures: $flat_file is from corner [dict get $flat corner], not ss"
+        incr failures
+        set complete 0
+    }
+}
+if {$complete} {
+    dict with flat {
+        if {abs($latest_ns - $earliest_ns - $skew_ns) > 0.0015 || abs($insertion_ns - $latest_ns) > 0.0015} {
+            puts "FAIL flat clock figures: skew and insertion in $flat_file do not follow from its end sinks"
+            incr failures
+            set complete 0
+        }
+    }
+}
+if {$complete} {
+    dict with flat {
+        puts "flat run: $flat_file"
+        if {[dict exists $flat top_netlist]} {
+            puts "flat run top: $top_netlist"
+        }
+        puts [format "flat run: %d sinks, earliest %.3f ns at %s, latest %.3f ns at %s" \
+            $sinks $earliest_ns $earliest_pin $latest_ns $latest_pin]
+        set before $failures
+        result "insertion delay (flat)" $insertion_ns $insertion_limit ns
+        result "skew (flat)" $skew_ns $skew_limit ns
+        set passed [expr {$failures == $before}]
+        if {$passed != ([lindex $verdict 0] eq "PASS")} {
+            puts "FAIL flat clock figures: the flat run's own verdict, $verdict, disagrees with the limits here"
+            incr failures
+        }
+    }
+} else {
+    result "insertion delay (flat)" "" $insertion_limit ns
+    result "skew (flat)" "" $skew_limit ns
+}
 
 if {$failures > 0} {
     puts "clock report: $failures failed"
