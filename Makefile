@@ -23,7 +23,7 @@ help:
 	@echo "            scan-correlator htree-correlator cts-correlator route-correlator"
 	@echo "            eco-correlator final-correlator gds-correlator check-floorplan-correlator"
 	@echo "            early-correlator scan-shift-correlator hold-buffers-correlator clock-report-correlator"
-	@echo "            clock-report-correlator-final"
+	@echo "            clock-report-correlator-final tree-skew-correlator matcher-clock-range"
 	@echo "ECO 1.1:    patch-mask synth-mask eco-mask gds-mask scan-shift-mask flat-timing-mask"
 	@echo "            clock-report-mask hold-buffers-mask check-floorplan-mask ir-sum-mask fourstate-mask"
 	@echo "both:       flat-timing ir-sum"
@@ -291,21 +291,48 @@ fourstate-netlist: $(matcher_build)/1_synth.v $(correlator_build)/1_synth.v
 	scripts/fourstate.sh --netlist $(correlator_build)/1_synth.v --matcher-netlist $(matcher_build)/1_synth.v \
 		--out build/fourstate/netlists correlator
 
-# Flat timing across both levels, from each level's final netlist and SPEF,
-# and a partition SPEF with a loaded input net, which must fail its budget.
+# Flat timing across both levels, from each level's final netlist and SPEF
+# The clock figures at ss are written whenever every sink has an arrival,
+# whatever the verdicts, so that the clock reports can quote a skew that
+# fails. flat-timing itself fails on the run's verdict, after its bad cases:
+# a partition SPEF with a loaded input net, which must fail its budget, and
+# a top netlist with one SRAM clock pin unconnected, which must fail naming
+# the pin and write no clock figures.
+flat_out := build/flat_timing
+flat_inputs := $(correlator_build)/6_final.v $(correlator_build)/6_final.spef $(matcher_build)/6_final.v \
+	$(matcher_build)/6_final.spef $(correlator_sram_lib) $(correlator_sdc) scripts/flat_timing.sh \
+	scripts/flat_timing.tcl scripts/clock_sinks.tcl
+
+$(correlator_flat_clock): $(flat_inputs)
+	scripts/flat_timing.sh || true
+	@test -f $@ || { echo "$@ was not written: see $(flat_out)/ss.log"; exit 1; }
+
+define flat_sram_clock_case
+	tests/cases/flat_timing_sram_clock.sh $(1) $(2)/sram_clock.v
+	@if $(3) FLAT_TOP_NETLIST=$(2)/sram_clock.v FLAT_CORNER=ss FLAT_OUT=$(2)/sram_clock \
+			sta -no_init -no_splash -threads $(threads) -exit scripts/flat_timing.tcl > $(2)/sram_clock.log 2>&1; then \
+		echo "$@: the bad case sram_clock passed"; exit 1; \
+	fi
+	@grep -q '^FAIL SRAM clock pin u_sram0/u_macro/clk1 has no clk_bx arrival' $(2)/sram_clock.log || \
+		{ echo "$@: the bad case sram_clock failed without naming the pin"; exit 1; }
+	@test ! -f $(2)/sram_clock/clock_ss.txt || { echo "$@: the bad case sram_clock wrote clock figures"; exit 1; }
+	@grep '^FAIL SRAM' $(2)/sram_clock.log | sed 's/^/case sram_clock: /'
+endef
+
 .PHONY: flat-timing
-flat-timing: $(correlator_build)/6_final.v $(correlator_build)/6_final.spef $(matcher_build)/6_final.v \
-		$(matcher_build)/6_final.spef
-	scripts/flat_timing.sh
-	@mkdir -p build/flat_timing/cases
-	tests/cases/flat_timing_input_load.sh $(matcher_build)/6_final.spef build/flat_timing/cases/input_load.spef
-	@if FLAT_MATCHER_SPEF=build/flat_timing/cases/input_load.spef FLAT_OUT=build/flat_timing/cases/input_load \
-			scripts/flat_timing.sh > build/flat_timing/cases/input_load.log 2>&1; then \
+flat-timing: $(correlator_flat_clock)
+	@mkdir -p $(flat_out)/cases
+	tests/cases/flat_timing_input_load.sh $(matcher_build)/6_final.spef $(flat_out)/cases/input_load.spef
+	@if FLAT_MATCHER_SPEF=$(flat_out)/cases/input_load.spef FLAT_OUT=$(flat_out)/cases/input_load \
+			scripts/flat_timing.sh > $(flat_out)/cases/input_load.log 2>&1; then \
 		echo "flat-timing: the bad case input_load passed"; exit 1; \
 	fi
-	@grep -q '^FAIL budget u_matcher. input max' build/flat_timing/cases/input_load.log || \
+	@grep -q '^FAIL budget u_matcher. input max' $(flat_out)/cases/input_load.log || \
 		{ echo "flat-timing: the bad case failed without the input budget"; exit 1; }
-	@grep '^FAIL budget' build/flat_timing/cases/input_load.log | sed 's/^/case input_load: /'
+	@grep '^FAIL budget' $(flat_out)/cases/input_load.log | sed 's/^/case input_load: /'
+	$(call flat_sram_clock_case,$(correlator_build)/6_final.v,$(flat_out)/cases)
+	@cat $(flat_out)/summary.txt
+	@tail -n 1 $(flat_out)/summary.txt | grep -q '^PASS flat timing'
 
 # IR drop summed over both levels per rail, from the two sign-off runs, and
 # a top report over its share, which must fail.

@@ -29,7 +29,7 @@ fi
 # The top's checks read the finished layout and write only their own
 # folders, so they run side by side. The ECO starts from the routed 1.0 top
 # and is built while they run; its own checks follow. The IR sums read the
-# sign-off reports.
+# sign-off reports, and the clock reports the flat runs' clock figures.
 top_checks="correlator_floorplan correlator_scan_shift correlator_hold_buffers correlator_clocks correlator_clocks_final correlator_signoff flat_timing"
 mask_checks="mask_floorplan mask_scan_shift mask_hold_buffers mask_clocks mask_signoff mask_flat_timing"
 if [ $matcher_built -eq 0 ]; then
@@ -42,8 +42,6 @@ elif check correlator_layout make gds-correlator; then
     check_later flat_timing make flat-timing
     check correlator_floorplan make check-floorplan-correlator
     check correlator_hold_buffers make hold-buffers-correlator
-    check correlator_clocks make clock-report-correlator
-    check correlator_clocks_final make clock-report-correlator-final
     if check mask_layout make synth-mask gds-mask; then
         mask_built=1
         check_later mask_signoff signoff_check $log_dir/mask_signoff.out signoff/correlator_mask.toml --out build/signoff/correlator_mask
@@ -51,14 +49,16 @@ elif check correlator_layout make gds-correlator; then
         check_later mask_flat_timing make flat-timing-mask
         check mask_floorplan make check-floorplan-mask
         check mask_hold_buffers make hold-buffers-mask
-        check mask_clocks make clock-report-mask
     else
         mask_built=0
     fi
     collect $partition_checks correlator_signoff correlator_scan_shift flat_timing
+    check correlator_clocks make clock-report-correlator
+    check correlator_clocks_final make clock-report-correlator-final
     check ir_sum make ir-sum
     if [ $mask_built -eq 1 ]; then
         collect mask_signoff mask_scan_shift mask_flat_timing
+        check mask_clocks make clock-report-mask
         check mask_ir_sum make ir-sum-mask
     else
         for name in $mask_checks mask_ir_sum; do

@@ -85,14 +85,18 @@ scan-shift-mask: scan-order-cases
 	@grep '^FAIL' $(mask_scan_out)/cases/scan_broken_correlator.log | head -3 | sed "s/^/case scan_broken_correlator: /"
 
 # Flat timing
-# The bad case loads an input net of the partition's SPEF, as for release 1.0.
+# The bad cases are release 1.0's: a loaded input net of the partition's
+# SPEF, and one SRAM clock pin unconnected in the ECO top's netlist. The
+# clock figures are kept whatever the verdicts, for the clock report.
 mask_flat = FLAT_TOP_NETLIST=$(mask_netlist) FLAT_TOP_SPEF=$(mask_spef) FLAT_SRAM_LIB=$(correlator_sram_lib) \
 	FLAT_MATCHER_NETLIST=$(matcher_build)/6_final.v
+mask_flat_clock = $(mask_flat_out)/clock_ss.txt
 
 flat-timing-mask:
 	@$(call mask_require,$(mask_netlist) $(mask_spef) $(correlator_sram_lib) $(matcher_build)/6_final.v \
 		$(matcher_build)/6_final.spef)
-	$(mask_flat) FLAT_MATCHER_SPEF=$(matcher_build)/6_final.spef FLAT_OUT=$(mask_flat_out) scripts/flat_timing.sh
+	$(mask_flat) FLAT_MATCHER_SPEF=$(matcher_build)/6_final.spef FLAT_OUT=$(mask_flat_out) scripts/flat_timing.sh || true
+	@test -f $(mask_flat_clock) || { echo "$@: $(mask_flat_clock) was not written, see $(mask_flat_out)/ss.log"; exit 1; }
 	@mkdir -p $(mask_flat_out)/cases
 	tests/cases/flat_timing_input_load.sh $(matcher_build)/6_final.spef $(mask_flat_out)/cases/input_load.spef
 	@if $(mask_flat) FLAT_MATCHER_SPEF=$(mask_flat_out)/cases/input_load.spef FLAT_OUT=$(mask_flat_out)/cases/input_load \
@@ -102,16 +106,22 @@ flat-timing-mask:
 	@grep -q '^FAIL budget u_matcher. input max' $(mask_flat_out)/cases/input_load.log || \
 		{ echo "flat-timing-mask: the bad case failed without the input budget"; exit 1; }
 	@grep '^FAIL budget' $(mask_flat_out)/cases/input_load.log | sed 's/^/case input_load: /'
+	$(call flat_sram_clock_case,$(mask_netlist),$(mask_flat_out)/cases,$(mask_flat) FLAT_MATCHER_SPEF=$(matcher_build)/6_final.spef)
+	@tail -n 1 $(mask_flat_out)/summary.txt | grep -q '^PASS flat timing'
 
 # Clock report
 # The ECO has no tree stage of its own, so the report reads its final
 # database. BUILD_DIR only locates the SRAM view, which the ECO keeps.
+# Insertion and skew come from flat-timing-mask, whose clock file must be
+# newer than the netlist and SPEF it timed.
 clock-report-mask:
-	@$(call mask_require,$(mask_db) $(correlator_sram_lib) $(correlator_matcher_views)/matcher_ss.lib)
+	@$(call mask_require,$(mask_db) $(correlator_sram_lib) $(correlator_matcher_views)/matcher_ss.lib $(mask_flat_clock))
+	@for file in $(mask_netlist) $(mask_spef); do \
+		[ $(mask_flat_clock) -nt $$file ] || { echo "$@: $(mask_flat_clock) is older than $$file, run make flat-timing-mask"; exit 1; }; \
+	done
 	@mkdir -p $(mask_clock_out)
-	BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) CTS_DB=$(mask_db) \
-		openroad -threads $(correlator_threads) -no_init -exit scripts/clock_report.tcl \
-		| tee $(mask_clock_out)/clock_report.log
+	$(call correlator_clock_case,$(mask_db),$(mask_clock_out)/cases)
+	$(call correlator_clock_report,$(mask_db),$(mask_flat_clock)) | tee $(mask_clock_out)/clock_report.log
 
 # Hold buffer area
 hold-buffers-mask:

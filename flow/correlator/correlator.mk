@@ -27,7 +27,8 @@ correlator_matcher_gds := $(dir $(correlator_matcher_views))6_final.gds
 .PHONY: synth-correlator floorplan-correlator pdn-correlator place-correlator scan-correlator \
 	htree-correlator cts-correlator route-correlator eco-correlator final-correlator gds-correlator \
 	congestion-correlator early-correlator check-floorplan-correlator clock-report-correlator \
-	hold-buffers-correlator scan-shift-correlator clock-report-correlator-final correlator-force
+	hold-buffers-correlator scan-shift-correlator clock-report-correlator-final tree-skew-correlator \
+	matcher-clock-range correlator-force
 
 synth-correlator: $(correlator_build)/1_synth.v
 floorplan-correlator: $(correlator_build)/2_1_floorplan.odb
@@ -197,15 +198,62 @@ $(correlator_build)/6_final.gds: $(correlator_stamps)/gds
 		-rd out_file=$@ -rd tech_file=$(correlator_build)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(correlator_logs)/6_gds.log
 
-# Own clock measurement at ss: tap spread, insertion and skew
-clock-report-correlator: $(correlator_build)/4_cts.odb
-	BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) CTS_DB=$< \
-		openroad -threads $(correlator_threads) -no_init -exit scripts/clock_report.tcl
+# Clock report at ss
+# The tree and the tap spread come from the database, insertion and skew
+# from the flat run, so both reports need the routed top. A clock file
+# without its latest sink must fail the report.
+correlator_flat_clock := build/flat_timing/clock_ss.txt
+correlator_clock_report = BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) CTS_DB=$(1) \
+	FLAT_CLOCK=$(2) openroad -threads $(correlator_threads) -no_init -exit scripts/clock_report.tcl
+
+define correlator_clock_case
+	@mkdir -p $(2)
+	@if $(call correlator_clock_report,$(1),tests/cases/clock_flat_incomplete.txt) > $(2)/clock_flat_incomplete.log 2>&1; then \
+		echo "$@: the bad case clock_flat_incomplete passed"; exit 1; \
+	fi
+	@grep -q '^FAIL flat clock figures: .* has no latest_pin' $(2)/clock_flat_incomplete.log || \
+		{ echo "$@: the bad case clock_flat_incomplete failed for another reason"; exit 1; }
+	@grep '^FAIL flat' $(2)/clock_flat_incomplete.log | sed 's/^/case clock_flat_incomplete: /'
+endef
+
+clock-report-correlator: $(correlator_build)/4_cts.odb $(correlator_flat_clock)
+	$(call correlator_clock_case,$<,$(correlator_build)/cases)
+	$(call correlator_clock_report,$<,$(correlator_flat_clock))
 
 # The same report on the final database, behind the ECO stage's repeaters
-clock-report-correlator-final: $(correlator_build)/6_final.odb
-	BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) CTS_DB=$< \
-		openroad -threads $(correlator_threads) -no_init -exit scripts/clock_report.tcl
+clock-report-correlator-final: $(correlator_build)/6_final.odb $(correlator_flat_clock)
+	$(call correlator_clock_case,$<,$(correlator_build)/cases)
+	$(call correlator_clock_report,$<,$(correlator_flat_clock))
+
+# Tree-stage estimate of the skew, before routing
+# Each partition counts as its tap arrival plus the range of its own
+# insertion, measured on its routed database. The file goes beside the
+# build, not into the views, which the top's stages take as inputs. A tree
+# with one SRAM clock pin cut off must fail.
+correlator_matcher_range := $(dir $(correlator_matcher_views))clock_range_ss.txt
+correlator_tree_skew = TREE_DB=$(1) SRAM_LIB=$(correlator_sram_lib) MATCHER_VIEWS=$(correlator_matcher_views) \
+	MATCHER_CLOCK_RANGE=$(correlator_matcher_range) openroad -threads $(correlator_threads) -no_init -exit scripts/tree_skew.tcl
+
+$(correlator_matcher_range): $(dir $(correlator_matcher_views))6_final.odb $(dir $(correlator_matcher_views))6_final.spef \
+		scripts/matcher_clock_range.tcl
+	MATCHER_DB=$< MATCHER_SPEF=$(dir $(correlator_matcher_views))6_final.spef MATCHER_CLOCK_RANGE=$@ \
+		openroad -threads $(correlator_threads) -no_init -exit scripts/matcher_clock_range.tcl
+
+matcher-clock-range: $(correlator_matcher_range)
+
+tree-skew-correlator: $(correlator_build)/4_cts.odb $(correlator_matcher_range)
+	@mkdir -p $(correlator_build)/cases
+	TREE_DB=$< CASE_DB=$(correlator_build)/cases/tree_sram_clock_cut.odb \
+		openroad -threads $(correlator_threads) -no_init -exit tests/cases/tree_sram_clock_cut.tcl \
+		> $(correlator_build)/cases/tree_sram_clock_cut.log 2>&1
+	@if $(call correlator_tree_skew,$(correlator_build)/cases/tree_sram_clock_cut.odb) \
+			>> $(correlator_build)/cases/tree_sram_clock_cut.log 2>&1; then \
+		echo "tree-skew-correlator: the bad case tree_sram_clock_cut passed"; exit 1; \
+	fi
+	@grep -q '^FAIL SRAM pins: no clk_bx arrival at u_sram0/u_macro/clk1' $(correlator_build)/cases/tree_sram_clock_cut.log || \
+		{ echo "tree-skew-correlator: the bad case failed without naming the pin"; exit 1; }
+	@grep '^FAIL' $(correlator_build)/cases/tree_sram_clock_cut.log | sed 's/^/case tree_sram_clock_cut: /'
+	$(call correlator_tree_skew,$<) | tee $(correlator_build)/reports/tree_skew.log
 
 # Global route of the placed top, for its overflow only
 congestion-correlator: $(correlator_build)/3_place.odb
