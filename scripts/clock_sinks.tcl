@@ -29,15 +29,24 @@ proc leaf_loads {pin} {
 
 # Returns a dict with the clock pins of each kind (top, gated, sram,
 # partition), the partition pins behind a clock gate (partition_gated), the
-# gates' clock pins (gates) and the SRAM pins that are not in the netlist
-# (sram_missing). The partitions' flops are found only where their netlist
-# is read. A hardened partition is a single clock pin, which is left out.
+# gates' clock pins (gates), the SRAM pins that are not in the netlist
+# (sram_missing) and the flops that no clock reaches (unclocked), which
+# all_registers -clock would leave out without a word. The partitions' flops
+# are found only where their netlist is read. A hardened partition is a
+# single clock pin, which is left out.
 proc clock_sinks {} {
     set flops [dict create]
     foreach pin [all_registers -clock clk_bx -clock_pins] {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         if {$cell ne "matcher" && ![string match sky130_sram_* $cell]} {
             dict set flops [get_full_name $pin] $pin
+        }
+    }
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell ne "matcher" && ![string match sky130_sram_* $cell] && ![llength [get_property $pin clocks]]} {
+            lappend unclocked [get_full_name $pin]
         }
     }
 
@@ -69,7 +78,8 @@ proc clock_sinks {} {
         }
     }
 
-    set sinks [dict create top {} gated {} sram {} partition {} partition_gated {} gates $gates sram_missing {}]
+    set sinks [dict create top {} gated {} sram {} partition {} partition_gated {} gates $gates sram_missing {} \
+        unclocked $unclocked]
     dict for {name pin} $flops {
         if {[partition_of $name] ne ""} {
             dict lappend sinks partition $pin

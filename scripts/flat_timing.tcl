@@ -305,9 +305,11 @@ if {$corner eq "ss"} {
     foreach name [dict get $sinks sram_missing] {
         verdict 0 "SRAM clock pin $name is not in the netlist"
     }
+    set unclocked [dict get $sinks unclocked]
+    verdict [expr {![llength $unclocked]}] [string trim "flops that no clock reaches: [llength $unclocked] [lindex $unclocked 0]"]
     set kinds {top "top flops" gated "gated flops" sram "SRAM pins" partition "partition flops"}
     set all_sinks {}
-    set complete 1
+    set complete [expr {![llength $unclocked]}]
     foreach {kind label} $kinds {
         set found {}
         set unclocked {}

@@ -84,6 +84,9 @@ set sinks [clock_sinks]
 foreach name [dict get $sinks sram_missing] {
     missing "SRAM clock pin $name is not in the database"
 }
+foreach name [dict get $sinks unclocked] {
+    missing "no clock reaches $name"
+}
 set arrivals {}
 set branches [dict create]
 set flop_counts [dict create]
