@@ -340,3 +340,97 @@ findings concern how the ECO is built and checked.
      - make scan-shift-mask, which must also fail on a netlist with the
        stitch of E4 (tests/cases/scan_bad_stitch.py); make flat-timing-mask,
        clock-report-mask, check-floorplan-mask
+
+Review of release 1.2
+---------------------
+
+The plan's release 1.2 (plan, Release 1.2) was reviewed by reading, against
+the requirements and the whole plan, starting from the SRAM clock pins, the
+paths whose clocks move, what stays frozen, the antenna plan, the skew
+definition and the ECO on its new start. Seven findings, five of them
+serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The top's clock report times the top alone with placement-estimated
+       wires and sees no partition flop, while flat timing saw the
+       partitions but left the SRAM pins out. On release 1.1's top they gave
+       0.910 and 0.476 ns for one design.
+     - serious
+     - Skew and insertion are measured once, in the flat run with both
+       levels' netlists and extracted parasitics at ss, over every clk_bx
+       sink including the eight SRAM clock pins. The clock report keeps the
+       tree-stage figures (tree built, tap spread) and quotes the flat run.
+     - make flat-timing and flat-timing-mask (clock_ss.txt), which must also
+       fail with one SRAM clock pin cut off
+       (tests/cases/flat_timing_sram_clock.sh); clock-report-correlator-final
+       and clock-report-mask, which must fail on an incomplete clock file;
+       release 1.0 restated from the flat run (runs/clock_tree_1_2.rst)
+   * - R2
+     - ECO 1 run unchanged on the new start takes its filler exceptions,
+       leaf and chain order from release 1.0, and rerouted 731 nets there.
+     - serious
+     - Everything the script derives from its start is found by query on
+       the release 1.2 routed database. New cells go on sites with clear
+       pin access, and the ECO's nets are routed with every other net held.
+     - ECO run record on the 1.2 start (runs/correlator_mask_eco.rst); ECO
+       sign-off frozen check and its goals
+   * - R3
+     - Real gate area in the partition abstract would drop the margin that
+       covers the partition's own wire on the pin's layer, so both levels
+       pass while the gate sees more than the ratio.
+     - serious
+     - Partition pins keep the assumed 0.06 um2. Every SRAM and partition
+       input whose driver stands more than 100 um away gets a buf_8 of its
+       own beside the pin at placement.
+     - make diode-classes on the 1.2 top; sign-off antenna check at both
+       levels
+   * - R4
+     - With the tree left editable after routing, a post-route stage that
+       repeats SRAM branches and takes stages out elsewhere, or leaves
+       1,500 diodes, still passes every release check once the spread lands
+       under 0.7 ns.
+     - serious
+     - cts.tcl locks every clock cell after the tree is built, the post-route
+       stage makes no clock or scan wire edit, and the top's sign-off has a
+       [frozen] table against the tree-stage database. The diode report
+       fails above 600.
+     - Sign-off frozen check of the top against build/correlator/4_cts.odb;
+       make diode-classes, which must fail on a bad input; the post-route
+       stage's edits by class (reports/5_3_eco_edits.rpt)
+   * - R5
+     - MASK joins the configuration bank, whose registers have large slack,
+       so a leaf qualifies wherever its arrival lies. If the new top closes
+       near 0.7 ns with its latest sinks on that leaf, four more pins break
+       the limit, and no clock edit after routing can pull it back.
+     - serious
+     - The leaf's arrival plus the added delay stays inside the start's flat
+       skew window. A fallback buffer on the leaf's parent net is the only
+       clock cell the ECO may add, listed in its frozen exceptions.
+     - ECO run record: leaf arrival and added delay against the window;
+       make flat-timing-mask on the ECO top
+   * - R6
+     - Moving the SRAM clocks about 0.6 ns earlier takes that much setup from
+       the paths captured at the SRAM pins (addr1 and csb1 from the input
+       region, port 0 from the map access registers), and a long repeated
+       branch speeds up less at ff than a compact flop tree.
+     - minor
+     - The SRAM input pins are timed for setup at ss and hold at ff at the
+       tree stage, together with the read paths.
+     - reports/4_cts_sram_paths.rpt of the tree stage, excerpt in
+       runs/clock_tree_1_2.rst
+   * - R7
+     - The diode classes of the plan did not add up to the 3,714 total.
+     - minor
+     - Every class is given (scan tree 142, clock nets 9, reset tree 2
+       besides the three large ones), and the diode report checks that its
+       classes add up to the total.
+     - make diode-classes, before and after, in runs/closure_1_2.rst

@@ -437,7 +437,18 @@ proc split_slow_nets {nets} {
             set load_x [expr {$load_x + $x / [llength $pins]}]
             set load_y [expr {$load_y + $y / [llength $pins]}]
         }
-        set path [clear_path $driver_x $driver_y $load_x $load_y]
+
+        # Inputs on two sides of a macro average to a point over it, so the
+        # path goes to the input nearest that point.
+        set nearest ""
+        foreach pin $pins {
+            lassign [pin_xy [sta::sta_to_db_pin [sta::find_pin $pin]]] x y
+            set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $x $y]
+            }
+        }
+        set path [clear_path $driver_x $driver_y {*}[lrange $nearest 1 2]]
         add_buffer split $split_cell $name $pins {*}[lindex $path [expr {[llength $path] / 2}]]
         puts "slow net $name: [llength $pins] inputs behind a buffer"
         dict incr ::edits "slow-net buffers"

@@ -106,15 +106,21 @@ proc pin_point {iterm} {
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-proc outside_macro {iterm distance} {
+# The lower left corner of a cell that stands distance outside the macro
+# edge nearest to a pin. A cell left overlapping the macro is moved off it
+# towards its driver by move_off_macros, which took some of these buffers
+# 370 um from their pins.
+proc outside_macro {iterm distance master} {
     lassign [pin_point $iterm] x y
     set box [[$iterm getInst] getBBox]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
     set edges [list [expr {$x - [ord::dbu_to_microns [$box xMin]]}] [expr {[ord::dbu_to_microns [$box xMax]] - $x}] \
         [expr {$y - [ord::dbu_to_microns [$box yMin]]}] [expr {[ord::dbu_to_microns [$box yMax]] - $y}]]
     switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
-        0 { return [list [expr {[ord::dbu_to_microns [$box xMin]] - $distance}] $y] }
+        0 { return [list [expr {[ord::dbu_to_microns [$box xMin]] - $distance - $width}] $y] }
         1 { return [list [expr {[ord::dbu_to_microns [$box xMax]] + $distance}] $y] }
-        2 { return [list $x [expr {[ord::dbu_to_microns [$box yMin]] - $distance}]] }
+        2 { return [list $x [expr {[ord::dbu_to_microns [$box yMin]] - $distance - $height}]] }
         3 { return [list $x [expr {[ord::dbu_to_microns [$box yMax]] + $distance}]] }
     }
 }
@@ -144,9 +150,9 @@ foreach inst [$block getInsts] {
         if {abs($x - $driver_x) + abs($y - $driver_y) <= $macro_input_reach} {
             continue
         }
-        lassign [outside_macro $iterm 4.0] new_x new_y
         set pin_name [$inst getName]/[[$iterm getMTerm] getName]
         if {[[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            lassign [outside_macro $iterm 4.0 $tie_master] new_x new_y
             set tie [odb::dbInst_create $block $tie_master macro_tie_$pin_ties]
             $tie setLocation [ord::microns_to_dbu $new_x] [ord::microns_to_dbu $new_y]
             $tie setPlacementStatus PLACED
@@ -156,6 +162,7 @@ foreach inst [$block getInsts] {
             $iterm connect $tie_net
             incr pin_ties
         } else {
+            lassign [outside_macro $iterm 4.0 [[ord::get_db] findMaster $macro_input_cell]] new_x new_y
             insert_buffer -buffer_cell $macro_input_cell -load_pins [sta::find_pin $pin_name] \
                 -location [list $new_x $new_y] -buffer_name macro_input -net_name macro_input_net
             incr pin_buffers

@@ -262,7 +262,7 @@ proc beside_pin {iterm} {
     set edges [list [expr {$x - [ord::dbu_to_microns [$box xMin]]}] [expr {[ord::dbu_to_microns [$box xMax]] - $x}] \
         [expr {$y - [ord::dbu_to_microns [$box yMin]]}] [expr {[ord::dbu_to_microns [$box yMax]] - $y}]]
     switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
-        0 { return [list [expr {[ord::dbu_to_microns [$box xMin]] - 4}] $y] }
+        0 { return [list [expr {[ord::dbu_to_microns [$box xMin]] - 12}] $y] }
         1 { return [list [expr {[ord::dbu_to_microns [$box xMax]] + 4}] $y] }
         2 { return [list $x [expr {[ord::dbu_to_microns [$box yMin]] - 4}]] }
         3 { return [list $x [expr {[ord::dbu_to_microns [$box yMax]] + 4}]] }
