@@ -412,13 +412,10 @@ early and late derates:
      - 3.813 / 4.070 / 4.413
      - 1.449 / 1.553 / 1.682
 
-The branches of the SRAMs, the clock gates and the rest of the input region
-start beside the root in the south band, where their balancing delay stages
-sit, and the north SRAMs' branches run up to 2 mm from there. On the routed
-database the ECO stage (flow/correlator/eco.tcl) gives each branch that
-comes within 80% of the slew limit a clkbuf_8 every 600 um, and takes as
-much delay out of its balancing stages as the repeaters added, so that its
-registers keep their arrival (runs/correlator_eco.rst).
+The input region, the SRAMs and their edge channels hang from a west arm
+of their own (release 1.2, below). In release 1.0 their branches started
+beside the root in the south band, and the post-route stage repeated the
+SRAM branches after routing and took balancing stages out again.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 ``clock_gate`` wrapper, on the anode delay lines, the partition windows and
@@ -618,3 +615,69 @@ How it is built:
 signoff/correlator_mask.toml signs the ECO off against the top's locked
 limits, with a [frozen] table against the 1.0 database and the goals above.
 The project's own checks run on the ECO top too (make signoff).
+
+Release 1.2: clock tree and closure
+-----------------------------------
+
+Release 1.1's build found that clk_bx reached u_sram0's clk1 pin 0.6 ns
+after the top's other sinks. The top's own clock report could not see the
+partitions and flat timing left the SRAM pins out, so release 1.0 had
+never measured that skew. The cause was the tree plan for the west side,
+and the post-route stage then repaired the SRAM branches, the partitions'
+scan_out wires and 3,714 antenna diodes after routing. Release 1.2 moves
+each of these fixes to the stage that causes it. The RTL, the matcher's
+layout and views, the top's outline, pins and pin order, the macro places
+and the H-tree trunk with its taps are as in release 1.0. Placement, the
+tree below the trunk, routing and the post-route stage are new, and
+release 1.0 stays buildable from its own commit.
+
+Skew and insertion are measured once, in the flat run
+(scripts/flat_timing.tcl) with both levels' netlists and extracted
+parasitics at ss, over every clk_bx sink of the assembled block: the top's
+flops, the flops behind every clock gate, the eight SRAM clock pins and
+every partition flop. The top's clock report keeps the tree-stage figures
+(the tree is built, tap spread) and quotes the flat run for skew and
+insertion. Before routing, scripts/tree_skew.tcl estimates the same spread
+from the placed tree, with each partition at its tap arrival plus its own
+insertion range, and we aim at about 0.55 ns there to leave room for
+routing.
+
+The west arm leaves the root along the south band, climbs the strip to the
+middle channel's line, and runs west along it on met5, clear of the
+macros, with branch points in the strip, in the gap between the SRAM
+columns and at the centre of the capture logic. From the gap or the west
+channel a feeder climbs on met4 to each SRAM's edge channel. Every SRAM
+clock pin has its own branch, whose buffer stands 6 um from the pin, and
+the port 0 and port 1 read registers of each SRAM have a branch each, so
+cts.tcl balances all of them to the partitions' target. A clock gate's
+branch takes the clock one branch point nearer the root, since the gate
+adds a stage of its own. cts.tcl locks every clock cell once the tree is
+balanced, and the top's sign-off compares the final clock tree with the
+tree-stage database ([frozen] in signoff/correlator.toml).
+
+Closure works at the causes:
+
+* The capture logic and the anode delay lines, which read the chamber pins
+  (one capture gate and eight delay entries per bit), are fenced in the
+  input region's west mouth against the pins, at 50% utilization.
+* Every SRAM and partition input whose driver stands more than 100 um away
+  gets a buf_8 of its own beside the pin at placement, and a tied pin a tie
+  cell there. The pins keep the assumed 0.06 um2 of gate area in the top's
+  run-time views, since the abstract gives no wire area for the
+  partition's side of the pin.
+* The partitions' scan_in and scan_out wires are planned at the scan stage
+  with buf_12 repeaters, beside the partition pin and then at most 500 um
+  apart outside the macros.
+* What is still over the antenna ratio after global routing is repaired in
+  the route stage: layer hopping first, and a buffer beside the gate where
+  a net would need more than four diodes. The project's diode report (make
+  diode-classes) fails above 600 diodes at the top.
+* The post-route stage makes no clock edit and no scan wire rebuild. It
+  mends slow signal nets, macro outputs, hold and antennas in rounds, and
+  lists its edits by class (reports/5_3_eco_edits.rpt).
+
+The top's abstract is compared with release 1.0's pin shapes (make
+abstract-pins). ECO 1 then runs again on the release 1.2 routed top, which
+becomes its frozen start; its run record gives the leaf, fillers and chain
+order found on that start.
+
