@@ -322,8 +322,25 @@ ir-sum:
 # diodes by net class, and the worst slew at the SRAM pins at ss and ff with
 # the kit's max and min extraction.
 .PHONY: diode-classes sram-pin-slew
-diode-classes: $(correlator_build)/6_final.odb
-	DB=$< openroad -threads $(threads) -no_init -exit scripts/diode_classes.tcl
+
+# The diode report fails above DIODE_LIMIT (600 by default), and on each bad
+# case: a database with one diode more than the limit added, and a database
+# that is not there.
+DB ?= $(correlator_build)/6_final.odb
+diode_check = DB=$(1) openroad -threads $(threads) -no_init -exit scripts/diode_classes.tcl
+
+diode-classes: $(DB)
+	$(call diode_check,$(DB))
+	@mkdir -p build/diode_classes
+	@rm -f build/diode_classes/missing.odb build/diode_classes/missing.log
+	DB=$(DB) CASE_DB=build/diode_classes/diodes_over.odb \
+		openroad -threads $(threads) -no_init -exit tests/cases/diodes_over.tcl > build/diode_classes/diodes_over.log 2>&1
+	@for case in diodes_over missing; do \
+		if $(call diode_check,build/diode_classes/$$case.odb) >> build/diode_classes/$$case.log 2>&1; then \
+			echo "diode-classes: the bad case $$case passed"; exit 1; \
+		fi; \
+		grep '^FAIL' build/diode_classes/$$case.log | sed "s/^/case $$case: /"; \
+	done
 
 sram-pin-slew: $(correlator_build)/6_final.odb $(correlator_build)/6_final.v
 	@mkdir -p build/sram_pin_slew

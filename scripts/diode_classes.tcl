@@ -1,9 +1,35 @@
-# Antenna diodes of a routed database by net class, with the nets' wire
-# length by layer, for the route record
+# Antenna diodes of a routed database by net class, against the top's limit
 
-read_db $::env(DB)
+# Any state that cannot be read fails the check, never passes it.
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+if {![info exists ::env(DB)]} {
+    fail "DB is not set"
+}
+if {![file isfile $::env(DB)]} {
+    fail "no database $::env(DB)"
+}
+set limit 600
+if {[info exists ::env(DIODE_LIMIT)]} {
+    set limit $::env(DIODE_LIMIT)
+}
+if {![string is digit -strict $limit]} {
+    fail "diode limit '$limit' is not a whole number"
+}
+if {[catch {read_db $::env(DB)} message]} {
+    fail "cannot read $::env(DB): $message"
+}
 set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    fail "$::env(DB) holds no block"
+}
 set diode_master sky130_fd_sc_hd__diode_2
+if {[[ord::get_db] findMaster $diode_master] eq "NULL"} {
+    fail "$diode_master is not in the libraries of $::env(DB)"
+}
 
 # Origin of a net
 # Walks back through buffers and inverters to the port or cell that drives
@@ -117,14 +143,23 @@ proc layer_lengths {net} {
     return $lengths
 }
 
+# Every antenna cell counts towards the total, and only the kit diode is
+# classed, so a cell of another kind makes the classes fall short.
 set classes {}
 set diodes 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $diode_master} {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+    }
+    if {[$master getName] ne $diode_master} {
         continue
     }
-    incr diodes
-    set net [[$inst findITerm DIODE] getNet]
+    set iterm [$inst findITerm DIODE]
+    if {$iterm eq "NULL"} {
+        fail "diode [$inst getName] has no DIODE pin"
+    }
+    set net [$iterm getNet]
     if {$net eq "NULL"} {
         dict lappend classes unconnected {}
         continue
@@ -157,3 +192,21 @@ dict for {class names} $classes {
     puts [format "%-28s %7d %6d %9.0f um  %s" $class [llength $names] [llength $nets] \
         [expr {[llength $nets] ? [ord::dbu_to_microns $sum] / [llength $nets] : 0}] [join $shares {, }]]
 }
+
+# Totals
+set classified 0
+dict for {class names} $classes {
+    incr classified [llength $names]
+}
+if {$classified != $diodes} {
+    fail "the classes hold $classified diodes, the database $diodes"
+}
+puts "classes add up: $classified of $diodes diodes"
+
+if {[dict exists $classes unconnected]} {
+    fail "[llength [dict get $classes unconnected]] diodes connect to no net"
+}
+if {$diodes > $limit} {
+    fail "$diodes antenna diodes in $::env(DB), over the limit of $limit"
+}
+puts "PASS: $diodes antenna diodes, limit $limit"
