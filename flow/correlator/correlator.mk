@@ -58,7 +58,7 @@ correlator_htree_inputs := $(correlator_build)/3_scan.odb $(correlator_sdc) flow
 correlator_cts_inputs := $(correlator_build)/4_1_htree.odb $(correlator_sdc) flow/correlator/cts.tcl \
 	flow/correlator/libraries.tcl flow/correlator/move_off_macros.tcl flow/common/report_stage.tcl \
 	$(correlator_matcher_clock) $(correlator_sram_lib) $(correlator_matcher_libs)
-correlator_route_inputs := $(correlator_build)/4_cts.odb $(correlator_sdc) flow/correlator/route.tcl \
+correlator_route_inputs := $(correlator_build)/4_cts.odb $(correlator_sdc) flow/correlator/route.tcl flow/correlator/antennas.tcl \
 	flow/correlator/libraries.tcl flow/common/report_stage.tcl $(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_eco_inputs := $(correlator_build)/5_route.odb $(correlator_sdc) flow/correlator/eco.tcl \
 	flow/correlator/extract.tcl flow/correlator/libraries.tcl flow/common/report_stage.tcl \

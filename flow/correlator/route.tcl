@@ -50,11 +50,43 @@ report_stage 5_1_grt
 # Antennas
 # The SRAMs' and partitions' pins carry a gate area in their run-time LEF
 # copies, so the nets into them are judged too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
+source flow/correlator/antennas.tcl
 
 # Detailed route
-detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
-check_antennas -report_file $reports/5_2_antennas.rpt
+# Up to two more rounds take what detailed routing still leaves over the
+# ratio. The nets that a round changes lose their wires and are routed again.
+set drc_report $reports/5_2_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations [antenna_violations $reports/5_2_antennas.rpt]
+for {set round 1} {[llength $violations] > 0 && $round <= 2} {incr round} {
+    global_route -start_incremental
+    foreach net [antenna_round routed_$round $violations] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/5_2_congestion_antennas_$round.rpt
+    set drc_report $reports/5_2_route_drc_$round.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [antenna_violations $reports/5_2_antennas_$round.rpt]
+}
+set antenna_nets [check_antennas -report_file $reports/5_2_antennas_final.rpt]
+
+set markers [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
+set summary [open $reports/5_2_route_antennas.rpt w]
+puts $summary "[diode_count] antenna diodes"
+puts $summary "[llength $antenna_buffers] antenna buffers"
+puts $summary "$antenna_nets nets over the antenna ratio"
+puts $summary "$markers router markers"
+close $summary
+puts [read [open $reports/5_2_route_antennas.rpt]]
+estimate_parasitics -global_routing
+report_stage 5_2_route
+
+# A stage that leaves antennas or markers writes its database under another
+# name for the record and stops.
+if {$antenna_nets > 0 || $markers > 0} {
+    write_db $build/5_route_open.odb
+    utl::error FLW 63 "route: $antenna_nets nets over the antenna ratio, $markers router markers"
+}
 write_db $build/5_route.odb
