@@ -382,3 +382,15 @@ run read.
      - 161,303
      - de35d8e
      - release.rst
+   * - correlator route stage with its own antenna repair, on release 1.0's 4_cts.odb
+     - correlator
+     - detailed route, stopped on 5 antenna nets
+     - +1.563 (extracted)
+     - 0
+     - +0.054 (extracted)
+     - 0
+     - 0
+     -
+     -
+     - 63664c1
+     - correlator_route_antennas.rst
