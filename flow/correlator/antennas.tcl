@@ -135,13 +135,18 @@ proc add_diodes {needs} {
     return [list $added [dict values $nets]]
 }
 
-# Violations of the global route
-# Returns {pin ratio required kind} for every violating pin and layer. A
-# line that names a violation and does not parse stops the stage.
-proc antenna_violations {file} {
-    set count [check_antennas -report_file $file]
+# Pins over the ratio
+# Returns {pin ratio required kind} for every pin and layer whose ratio,
+# raised by margin percent, reaches its required ratio. The report of
+# check_antennas -verbose holds every net, so that the global route can be
+# judged with a margin: detailed routing found 93 nets over the ratio after
+# a global route with none. A line that names a violation and does not
+# parse stops the stage.
+proc antenna_violations {file margin} {
+    set count [check_antennas -verbose -report_file $file]
+    set scale [expr {1.0 + $margin / 100.0}]
     set found {}
-    set nets {}
+    set violating {}
     set net ""
     set pin ""
     set ratio 0
@@ -155,15 +160,19 @@ proc antenna_violations {file} {
         if {[regexp {area ratio:\s+([\d.]+)} $line -> ratio]} {
             continue
         }
-        if {[regexp {Required ratio:\s+([\d.]+) \(([^)]+)\)\s*\(VIOLATED\)} $line -> required kind]} {
-            lappend found [list $pin $ratio $required $kind]
-            dict set nets $net 1
+        if {[regexp {Required ratio:\s+([\d.]+) \(([^)]+)\)\s*(\(VIOLATED\))?} $line -> required kind violated]} {
+            if {$violated ne ""} {
+                dict set violating $net 1
+            }
+            if {$violated ne "" || ($margin > 0 && $required > 0.0 && $ratio * $scale >= $required)} {
+                lappend found [list $pin $ratio $required $kind]
+            }
         } elseif {[string match *VIOLATED* $line]} {
             utl::error FLW 61 "unread line in $file: $line"
         }
     }
-    if {[dict size $nets] != $count} {
-        utl::error FLW 62 "check_antennas counted $count nets, $file names [dict size $nets]"
+    if {[dict size $violating] != $count} {
+        utl::error FLW 62 "check_antennas counted $count nets, $file names [dict size $violating]"
     }
     return $found
 }
@@ -173,7 +182,7 @@ proc antenna_violations {file} {
 # loses its jumpers, so they are inserted again after each edit.
 proc jumpers {report} {
     repair_antennas $::diode_cell -jumper_only -iterations 2 -ratio_margin $::antenna_margin
-    return [antenna_violations $::reports/$report]
+    return [antenna_violations $::reports/$report $::antenna_margin]
 }
 
 # The cells placed before a round are locked while its new cells are

@@ -54,10 +54,13 @@ source flow/correlator/antennas.tcl
 
 # Detailed route
 # Up to two more rounds take what detailed routing still leaves over the
-# ratio. The nets that a round changes lose their wires and are routed again.
+# ratio, judged without margin. The nets that a round changes lose their
+# wires and are routed again. The global route no longer holds the diodes'
+# routes by then, so the stage's last timing summary is the one before
+# detailed routing.
 set drc_report $reports/5_2_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-set violations [antenna_violations $reports/5_2_antennas.rpt]
+set violations [antenna_violations $reports/5_2_antennas.rpt 0]
 for {set round 1} {[llength $violations] > 0 && $round <= 2} {incr round} {
     global_route -start_incremental
     foreach net [antenna_round routed_$round $violations] {
@@ -68,7 +71,7 @@ for {set round 1} {[llength $violations] > 0 && $round <= 2} {incr round} {
     global_route -end_incremental -congestion_report_file $reports/5_2_congestion_antennas_$round.rpt
     set drc_report $reports/5_2_route_drc_$round.rpt
     detailed_route -output_drc $drc_report -verbose 1
-    set violations [antenna_violations $reports/5_2_antennas_$round.rpt]
+    set violations [antenna_violations $reports/5_2_antennas_$round.rpt 0]
 }
 set antenna_nets [check_antennas -report_file $reports/5_2_antennas_final.rpt]
 
@@ -80,8 +83,6 @@ puts $summary "$antenna_nets nets over the antenna ratio"
 puts $summary "$markers router markers"
 close $summary
 puts [read [open $reports/5_2_route_antennas.rpt]]
-estimate_parasitics -global_routing
-report_stage 5_2_route
 
 # A stage that leaves antennas or markers writes its database under another
 # name for the record and stops.
