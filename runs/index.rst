@@ -394,3 +394,15 @@ run read.
      -
      - 63664c1
      - correlator_route_antennas.rst
+   * - correlator route stage with its own antenna repair, 30% margin on the global route
+     - correlator
+     - detailed route, stopped on 3 antenna nets
+     - +1.550 (extracted)
+     - 0
+     - +0.041 (extracted)
+     - 0
+     - 0
+     -
+     -
+     - b9c032b
+     - correlator_route_antennas.rst
