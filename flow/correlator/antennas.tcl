@@ -310,7 +310,7 @@ if {$hold < 0.0 || $setup < 0.0} {
     set placed_before [placed_cells]
     global_route -start_incremental
     if {$setup < 0.0} {
-        repair_timing -setup -skip_last_gasp
+        repair_timing -setup -skip_last_gasp -skip_buffer_removal
     }
     if {$hold < 0.0} {
         repair_timing -hold -hold_margin 0.05

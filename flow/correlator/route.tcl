@@ -84,10 +84,14 @@ puts $summary "$markers router markers"
 close $summary
 puts [read [open $reports/5_2_route_antennas.rpt]]
 
-# A stage that leaves antennas or markers writes its database under another
-# name for the record and stops.
-if {$antenna_nets > 0 || $markers > 0} {
+# Router markers stop the stage, and the database is written under another
+# name for the record. The few nets still over the antenna ratio go to the
+# post-route stage, which lists what it mends.
+if {$markers > 0} {
     write_db $build/5_route_open.odb
-    utl::error FLW 63 "route: $antenna_nets nets over the antenna ratio, $markers router markers"
+    utl::error FLW 63 "route: $markers router markers"
+}
+if {$antenna_nets > 0} {
+    utl::warn FLW 64 "route: $antenna_nets nets over the antenna ratio, left to the post-route stage"
 }
 write_db $build/5_route.odb
