@@ -25,13 +25,13 @@ else
     done
 fi
 
-# Top and the chamber mask ECO (release 1.1)
+# Top and the chamber mask ECO
 # The top's checks read the finished layout and write only their own
-# folders, so they run side by side. The ECO starts from the routed 1.0 top
+# folders, so they run side by side. The ECO starts from the routed top
 # and is built while they run; its own checks follow. The IR sums read the
 # sign-off reports, and the clock reports the flat runs' clock figures.
-top_checks="correlator_floorplan correlator_scan_shift correlator_hold_buffers correlator_clocks correlator_clocks_final correlator_signoff flat_timing"
-mask_checks="mask_floorplan mask_scan_shift mask_hold_buffers mask_clocks mask_signoff mask_flat_timing"
+top_checks="correlator_floorplan correlator_scan_shift correlator_hold_buffers correlator_tree_skew correlator_diodes correlator_clocks correlator_clocks_final correlator_signoff flat_timing"
+mask_checks="mask_floorplan mask_scan_shift mask_hold_buffers mask_diodes mask_clocks mask_signoff mask_flat_timing"
 if [ $matcher_built -eq 0 ]; then
     for name in correlator_layout $top_checks ir_sum mask_layout $mask_checks mask_ir_sum; do
         skip $name "the matcher layout failed"
@@ -42,6 +42,8 @@ elif check correlator_layout make gds-correlator; then
     check_later flat_timing make flat-timing
     check correlator_floorplan make check-floorplan-correlator
     check correlator_hold_buffers make hold-buffers-correlator
+    check correlator_tree_skew make tree-skew-correlator
+    check correlator_diodes make diode-classes
     if check mask_layout make synth-mask gds-mask; then
         mask_built=1
         check_later mask_signoff signoff_check $log_dir/mask_signoff.out signoff/correlator_mask.toml --out build/signoff/correlator_mask
@@ -49,6 +51,7 @@ elif check correlator_layout make gds-correlator; then
         check_later mask_flat_timing make flat-timing-mask
         check mask_floorplan make check-floorplan-mask
         check mask_hold_buffers make hold-buffers-mask
+        check mask_diodes make diode-classes DB=build/correlator_mask/6_final.odb
     else
         mask_built=0
     fi
