@@ -59,15 +59,20 @@ $(mask_build)/1_synth.v: $(mask_stamps)/synth
 # ECO stage on the routed 1.0 top
 # The script reads build/correlator/6_final.odb and writes the ECO's final
 # database, netlists and SPEF. It extracts in sessions of its own, as the
-# 1.0 ECO stage does.
-mask_eco_inputs := $(correlator_build)/6_final.odb $(mask_dir)/eco.tcl $(correlator_sdc) \
-	flow/correlator/extract.tcl flow/correlator/libraries.tcl $(correlator_sram_lib) $(correlator_matcher_libs)
+# 1.0 ECO stage does. It also needs the start's flat clk_bx window at ss,
+# from the environment: ECO_SKEW_EARLIEST_NS and ECO_SKEW_LATEST_NS, or
+# ECO_SKEW_FILE naming a file of earliest_ns and latest_ns lines. The window
+# reader's bad cases run first.
+mask_eco_inputs := $(correlator_build)/6_final.odb $(mask_dir)/eco.tcl $(mask_dir)/skew_window.tcl $(correlator_sdc) \
+	flow/correlator/extract.tcl flow/correlator/libraries.tcl $(correlator_sram_lib) $(correlator_matcher_libs) \
+	$(ECO_SKEW_FILE)
 
 $(mask_stamps)/eco: $(mask_eco_inputs) mask-force
 	@flow/common/stamp.sh $@ $(mask_eco_inputs)
 
 $(mask_build)/6_final.odb: $(mask_stamps)/eco
 	@mkdir -p $(mask_logs) $(mask_reports)
+	tclsh tests/cases/eco_skew_window.tcl
 	BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) ECO_BUILD=$(mask_build) \
 		openroad -threads $(correlator_threads) -no_init -exit -log $(mask_logs)/6_eco.log $(mask_dir)/eco.tcl
 
