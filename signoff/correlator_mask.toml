@@ -130,15 +130,18 @@ reason = "held by the clk_bx side while its acknowledge is high; the ring side t
 
 # The ECO against its start: the routed release 1.0 top. Placement, ports,
 # pins, their order and the outline are kept. The clock tree is kept too,
-# apart from the four MASK flops that the ECO hangs on one leaf of the
-# configuration bank's gated clock. The ECO takes filler cells out from
-# under its new cells, and only there (build/correlator_mask/reports/
-# eco_fillers.txt); the placement item leaves filler out of its count.
+# apart from the four MASK flops that the ECO hangs on the configuration
+# bank's gated clock, either on one leaf or, when no leaf keeps the start's
+# clock window, behind one clock buffer of their own on the leaves' parent
+# net (u_ring/u_config_bank/chamber_mask_clock). The ECO takes filler cells
+# out from under its new cells, and only there (build/correlator_mask/
+# reports/eco_fillers.txt); the placement item leaves filler out of its
+# count.
 [frozen]
 start = "build/correlator/6_final.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_ring/u_config_bank/chamber_mask*"]
-reason = "the MASK flops are new sinks of the bank clock leaf that the ECO chose by its timing"
+reason = "the MASK flops are new sinks of the bank clock that the ECO chose by its timing and the start's clock window, on a leaf or behind the one clock buffer that it may add on the leaves' parent net"
 
 # Size of the change: at most twice the plan's count of cells added and nets
 # routed again
