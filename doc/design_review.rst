@@ -305,8 +305,10 @@ findings concern how the ECO is built and checked.
      - serious
      - The leaf is chosen by query from the 1.0 timing: its sinks must all
        keep more setup and hold slack at ss and ff than the added delay,
-       and every path through them is timed before and after (plan, ECO 1).
-       Otherwise one new buffer on the parent net, listed as an exception.
+       their arrival plus that delay must stay inside the start's flat
+       clk_bx window, and every path through them is timed before and
+       after (plan, ECO 1). Otherwise one new buffer on the parent net,
+       listed as an exception.
      - eco/chamber_mask/eco.tcl writes the leaf table and the slack before
        and after (runs/correlator_mask_eco.rst); ECO sign-off setup and
        hold at ss and ff; make flat-timing-mask

@@ -601,19 +601,33 @@ How it is built:
   cathode valid registers, and fails on anything that it cannot find
   exactly once.
 * The new flops hang on the leaf of the bank's gated clock whose sinks all
-  keep more setup and hold slack than the delay that the new pins add. A
-  leaf that does not qualify would need one new buffer on its parent net.
-* Each new cell is placed over a stretch of whole filler cells within 60 um
-  of its connections. Only those fillers are taken out, and none is cut or
-  added, so the size of the change counts no filler.
+  keep more setup and hold slack than the delay that the new pins add, and
+  whose clock arrival at ss, later by that delay, stays inside the start's
+  flat clk_bx window (the earliest and latest arrival over every sink, from
+  the start's flat timing run). The script is given the window and stops
+  without it. When no leaf qualifies, one clock buffer on the leaves'
+  parent net drives the new flops alone. It is the only clock cell that the
+  ECO may add, and the frozen check lists it with the flops.
+* Each new cell is placed over a stretch of whole filler cells near its
+  connections (within 60 um, at most 90 um). Only those fillers are taken
+  out, and none is cut or added, so the size of the change counts no
+  filler. A stretch is clear when no other net's met1 or via lies over or
+  within one met1 pitch of a signal pin, no neighbour's li1 or met1
+  obstruction lies that near, and each pin has a free via to met2. The
+  nearest clear stretch is taken unless a nearer one with a few nets over
+  its pins costs less (20 um a net, 40 um a failed rule), and those nets
+  are then routed again with the cell's own.
 * The new flops are stitched into the nearest top clk_bx chain right after
   the flop nearest to them, and the script writes the insertion for the
   scan order check.
 * Only the nets of new cells, and the nets that lost a pin to them, lose
-  their wires and are routed again (incremental global route, then detailed
-  route). Rounds of diodes, slew buffers and delay cells on the touched nets
-  follow until none is needed, then the final views and SPEF are written as
-  for release 1.0.
+  their wires and are routed again, with every other net held as it is
+  (its wiring stands in as obstructions). The held detailed route is capped
+  at 10 iterations. The nets of any marker left are routed once more, held
+  in the same way, and one normal detailed route may clear the rest. Rounds
+  of diodes, slew buffers and delay cells on the touched nets follow until
+  none is needed, each routing only the nets that it changed, then the
+  final views and SPEF are written as for release 1.0.
 
 signoff/correlator_mask.toml signs the ECO off against the top's locked
 limits, with a [frozen] table against the 1.0 database and the goals above.
