@@ -199,13 +199,113 @@ as the obstructions take whole tracks), and detailed routing with
   about two minutes an iteration, almost all met1 shorts at the new
   cells' pins under held met1 wires, and it was stopped.
 
-So holding everything blocks the new pins. The next attempt releases the
-nets whose wires cross the new cells' pins, caps the held pass, and ends
-with one normal detailed route that clears what is left by local rip-up,
-on the guides set aside.
+The script now does both parts itself. Each new cell goes to a filler
+stretch whose signal pins have no other net's met1 or via over them or
+within one met1 pitch (0.34 um), no neighbour's li1 or met1 obstruction
+that near, and a free via to met2 on every pin. In the input region few
+stretches are clear, so a stretch with nets over its pins may win on a
+cost of 20 um a net and 40 um a broken rule, and those nets are released
+from holding and routed with the cell's own. Every other net is held as in
+the trial, with its patches standing in as the longest patch of the start
+(0.62 um along the layer), since the decoder's patch box cannot be read
+from Tcl. The held detailed route is capped at 10 iterations. The nets of
+any marker that it leaves are routed once more, held in the same way, and
+a normal detailed route would only come after that. Each repair round
+routes only the nets that it changed.
+
+The run of ``make eco-mask`` at commit 6f4dd64 on release 1.0's build
+folder (build/correlator_mask, three rounds) gave:
+
+.. code-block:: text
+
+   round 1: held pass on 124 nets, 8412 held, 1 router markers
+   round 1: nets of the markers routed again: u_ring/u_map_access/net2297
+   round 1_markers: held pass on 1 nets, 8535 held, 0 router markers
+   round 2: held pass on 16 nets, 8522 held, 0 router markers
+   round 3: held pass on 6 nets, 8533 held, 0 router markers
+   81 nets routed again, and 59 nets released from holding
+   4215 filler stretches passed over by the site check: 1944 for wiring, 985 for obstructions, 1286 for access
+
+No normal cleanup pass was needed. Sign-off of that result
+(build/signoff_h2_checks, checks frozen, routing, antenna and the timing
+group) passed all 11 checks, and its goals passed on both figures of the
+change (the other three goals read bench and floorplan figures, which
+that partial run did not make):
+
+.. code-block:: text
+
+   pass cells_added: 42 (at most 120)
+   pass nets_rerouted: 137 (at most 200)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (de35d8e)
+     - Held routing (6f4dd64)
+   * - cells added (sign-off, no diode or filler)
+     - 39
+     - 42
+   * - nets routed again (sign-off, at most 200)
+     - 731
+     - 137
+   * - router markers, antenna violations
+     - 0, 0
+     - 0, 0
+   * - setup at ss, hold at ff (sign-off)
+     - +1.505 ns, +0.055 ns
+     - +1.497 ns, +0.055 ns
+   * - repair rounds, diodes, slew buffers
+     - 4, 13, 0
+     - 3, 5, 3
+
+The script counts 81 nets of its own and 59 released (one of them for a
+marker), three more than sign-off's 137. The three cells over the plan's
+39 are slew buffers: one for the read select net's twelve loads, one in
+front of result_data[11] and one in front of eco_mask_result_4/B. The new
+cells are spread wider than in release 1.1, as few stretches pass the
+site check: 32 of the 39 stand on a stretch with nets to release, 10 of
+those on one that breaks the obstruction or access rule, and the farthest
+is 95 um from its connections. The new flops sit in chain 4 after
+map_valid[1], as before.
+
+Clock window. The start's flat clk_bx window at ss is 3.077 to 3.560 ns
+(build/flat_timing_start, scripts/flat_timing.sh on release 1.0's final
+netlist and SPEF). The bank's two leaves arrive at 3.550 and 3.559 ns, at
+the top of that window, so neither qualifies with the 61.5 ps bound, and
+the fallback buffer misses too: its estimate put the new flops at 3.595
+ns, and a trial run with it measured 3.647 ns at the flops and +35.7 ps at
+the leaves' 20 sinks, over the 35.3 ps bound, because the buffer stood 52
+um from the leaves and not 20 um. The run above was therefore given a
+trial window of 3.077 to 3.650 ns, under which the 1.0 leaf
+clknet_1_1 qualifies (3.561 to 3.583 ns after the ECO, 3.580 to 3.583 ns
+at the new flops). With the start's own window the script stops at the
+leaf, as it must, so on release 1.0 the E1 rule is not met.
 
 What failed on the way
 ----------------------
+
+* With the site rules as hard limits, the second MASK flop found none of
+  the 16 stretches within 60 um clear, nor any of 53 within 150 um (51
+  with nets over its pins), and later eco_mask_next_1 none within 90 um
+  for the obstruction and access rules. The rules became costs.
+* Cells placed far from their loads left the read select net's twelve
+  inputs at 0.79 ns of slew. A buffer for each made the net slower in each
+  round (0.85, then 1.04 ns), and the run was stopped. The slow inputs of
+  a net now share one buffer, and an antenna diode is never moved behind
+  it.
+* The wire path iterator gives no patches, and the decoder's patch box
+  needs integer references that Tcl cannot pass, hence the 0.62 um
+  stand-in.
+* A held pass left one short at u_ring/u_config_bank/_601_ (nand2_1)
+  between anode_delay[4], routed again at its A pin, and the held
+  _296_ at its Y pin, and one normal detailed route did not clear it
+  (one marker after 10 iterations). The nets of a marker are now routed
+  together in a second held pass, which cleared it.
+* With the fallback clock buffer (trial window 3.077 to 3.600 ns), the
+  clkbuf_4 stood 52 um from the leaves, which came out 35.7 ps later
+  against a 35.3 ps bound, and the new flops at 3.647 ns, outside the
+  window, so the script stopped.
 
 * The first measure of the leaf's extra delay loaded the leaf with
   set_load, which replaces the net's extracted capacitance, and read
@@ -238,6 +338,7 @@ What failed on the way
   ns) and, after routing, over registers only (0.482 ns). The ECO keeps
   that tree, so both tops carry the miss in signoff/pending.
 
-Not run: a complete second attempt at the rerouted-net goal, and timing
-with the SRAM's own ss and ff views, which the kit does not have (every
-SRAM figure is an estimate).
+Not run: the whole sign-off, the own checks and the GDS on the held
+routing's result (only frozen, goals, routing, antenna and the timing
+group were run), and timing with the SRAM's own ss and ff views, which
+the kit does not have (every SRAM figure is an estimate).
