@@ -213,7 +213,7 @@ any marker that it leaves are routed once more, held in the same way, and
 a normal detailed route would only come after that. Each repair round
 routes only the nets that it changed.
 
-The run of ``make eco-mask`` at commit 6f4dd64 on release 1.0's build
+The run of ``make eco-mask`` at commit a0176f0 on release 1.0's build
 folder (build/correlator_mask, three rounds) gave:
 
 .. code-block:: text
@@ -242,7 +242,7 @@ that partial run did not make):
 
    * - Figure
      - Release 1.1 (de35d8e)
-     - Held routing (6f4dd64)
+     - Held routing (a0176f0)
    * - cells added (sign-off, no diode or filler)
      - 39
      - 42
@@ -280,7 +280,8 @@ um from the leaves and not 20 um. The run above was therefore given a
 trial window of 3.077 to 3.650 ns, under which the 1.0 leaf
 clknet_1_1 qualifies (3.561 to 3.583 ns after the ECO, 3.580 to 3.583 ns
 at the new flops). With the start's own window the script stops at the
-leaf, as it must, so on release 1.0 the E1 rule is not met.
+leaf, as it must (build/eco_window_start, same commit), so on release 1.0
+the E1 rule is not met.
 
 What failed on the way
 ----------------------
