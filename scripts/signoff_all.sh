@@ -39,11 +39,14 @@ if [ $matcher_built -eq 0 ]; then
 elif check correlator_layout make gds-correlator; then
     check_later correlator_signoff signoff_check $log_dir/correlator_signoff.out signoff/correlator.toml --out build/signoff/correlator
     check_later correlator_scan_shift make scan-shift-correlator
-    check_later flat_timing make flat-timing
     check correlator_floorplan make check-floorplan-correlator
     check correlator_hold_buffers make hold-buffers-correlator
     check correlator_tree_skew make tree-skew-correlator
     check correlator_diodes make diode-classes
+
+    # The ECO's clock leaf must stay inside the start's flat window, so the
+    # start's flat run comes first.
+    check flat_timing make flat-timing
     if check mask_layout make synth-mask gds-mask; then
         mask_built=1
         check_later mask_signoff signoff_check $log_dir/mask_signoff.out signoff/correlator_mask.toml --out build/signoff/correlator_mask
@@ -55,7 +58,7 @@ elif check correlator_layout make gds-correlator; then
     else
         mask_built=0
     fi
-    collect $partition_checks correlator_signoff correlator_scan_shift flat_timing
+    collect $partition_checks correlator_signoff correlator_scan_shift
     check correlator_clocks make clock-report-correlator
     check correlator_clocks_final make clock-report-correlator-final
     check ir_sum make ir-sum

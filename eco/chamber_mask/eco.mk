@@ -56,13 +56,16 @@ $(mask_build)/1_synth.v: $(mask_stamps)/synth
 	cp $(mask_build)/orfs/results/sky130hd/correlator/base/1_2_yosys.v $@
 	cp $(mask_build)/orfs/reports/sky130hd/correlator/base/synth_stat.txt $(mask_reports)/synth_stat.txt
 
-# ECO stage on the routed 1.0 top
+# ECO stage on the routed top
 # The script reads build/correlator/6_final.odb and writes the ECO's final
 # database, netlists and SPEF. It extracts in sessions of its own, as the
 # 1.0 ECO stage does. It also needs the start's flat clk_bx window at ss,
 # from the environment: ECO_SKEW_EARLIEST_NS and ECO_SKEW_LATEST_NS, or
 # ECO_SKEW_FILE naming a file of earliest_ns and latest_ns lines. The window
-# reader's bad cases run first.
+# reader's bad cases run first. By default the window is the start's flat
+# run at ss.
+ECO_SKEW_FILE ?= $(correlator_flat_clock)
+export ECO_SKEW_FILE
 mask_eco_inputs := $(correlator_build)/6_final.odb $(mask_dir)/eco.tcl $(mask_dir)/skew_window.tcl $(correlator_sdc) \
 	flow/correlator/extract.tcl flow/correlator/libraries.tcl $(correlator_sram_lib) $(correlator_matcher_libs) \
 	$(ECO_SKEW_FILE)

@@ -1,8 +1,10 @@
 # The start's flat clk_bx window at ss, for the clock leaf rule
 
 # Either ECO_SKEW_EARLIEST_NS and ECO_SKEW_LATEST_NS, or ECO_SKEW_FILE naming
-# a file of "earliest_ns 3.077" and "latest_ns 3.560" lines. Blank lines and
-# lines starting with # are skipped, and any other line stops the ECO.
+# a file with "earliest_ns 3.077" and "latest_ns 3.560" lines, such as the
+# flat run's clock_ss.txt. Blank lines, lines starting with # and lines of
+# other keys are skipped, and a window line that does not read stops the
+# ECO.
 proc skew_window {} {
     set names {earliest_ns ECO_SKEW_EARLIEST_NS latest_ns ECO_SKEW_LATEST_NS}
     set window {}
@@ -27,6 +29,9 @@ proc skew_window {} {
                 continue
             }
             if {![regexp {^(earliest_ns|latest_ns)\s*[=:]?\s*(\S+)$} $line -> key value]} {
+                if {[regexp {^(\w+)\s} $line -> key] && $key ni {earliest_ns latest_ns}} {
+                    continue
+                }
                 close $handle
                 error "$path line $number is not a window entry: $line"
             }
