@@ -81,7 +81,7 @@ the tree-stage database with the clock tree kept.
 Tree stage
 ----------
 
-Development run at commit abd1724, build/correlator/4_cts.odb, make
+Development run at commit abd1724 (the tree stage of the run at 033bd28), build/correlator/4_cts.odb, make
 tree-skew-correlator (placement-estimated wires at ss, each partition at
 its tap arrival plus its own insertion range of 1.454 to 1.745 ns, measured
 on the routed matcher):
