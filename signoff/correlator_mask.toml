@@ -1,7 +1,7 @@
 include = "signoff/correlator.limits.toml"
 design = "designs/correlator_mask.json"
 
-# Release 1.1: the chamber mask ECO on the routed release 1.0 top, with the
+# The chamber mask ECO on the routed top (release 1.2's), with the
 # top's locked limits. The detailed checks run on a 2.4 x 1.3 mm die with
 # four partitions inside, so every tool gets three times its usual time.
 patience = 3
@@ -13,7 +13,7 @@ matcher_views = "build/matcher/views"
 matcher_gds = "build/matcher/6_final.gds"
 
 # The patched RTL, synthesised once with the settings of release 1.0, is the
-# reference for equivalence. The layout is the ECO's, on the routed 1.0 top.
+# reference for equivalence. The layout is the ECO's, on the routed top.
 [files]
 synth = "build/correlator_mask/1_synth.v"
 odb = "build/correlator_mask/6_final.odb"
@@ -128,7 +128,7 @@ scheme = "qualified"
 from = ["u_ring.u_config_bank.result_data"]
 reason = "held by the clk_bx side while its acknowledge is high; the ring side takes it only after the synchronised acknowledge"
 
-# The ECO against its start: the routed release 1.0 top. Placement, ports,
+# The ECO against its start, the routed top. Placement, ports,
 # pins, their order and the outline are kept. The clock tree is kept too,
 # apart from the four MASK flops that the ECO hangs on the configuration
 # bank's gated clock, either on one leaf or, when no leaf keeps the start's
