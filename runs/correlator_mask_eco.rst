@@ -1,5 +1,76 @@
-Chamber mask ECO (release 1.1)
-==============================
+Chamber mask ECO
+================
+
+On the release 1.2 top
+----------------------
+
+Release 1.2 runs the ECO again on its own routed top, which is the frozen
+start now (plan, Release 1.2). The figures here are from the development
+run of ``make gds-mask`` on that top at commit 90b05ba (build folder of the
+top's run at 033bd28, four threads) and from sign-off's frozen check on its
+result. Everything the script takes from the start was found by query on
+that database.
+
+Clock leaf (design review E1 and R5). The start's flat clk_bx window at ss
+is 3.028 to 3.661 ns (make flat-timing on the start). Both leaves of the
+configuration bank's gated clock qualified:
+
+::
+
+    clknet_1_1__leaf_u_ring/u_config_bank/bank_clock: 8 sinks, driven by sky130_fd_sc_hd__clkbuf_16,
+        61.5 ps later with the new pins, worst sink slack 0.156 ns, clock 3.299 to 3.302 ns, inside the window
+    clknet_1_0__leaf_u_ring/u_config_bank/bank_clock: 12 sinks, driven by sky130_fd_sc_hd__clkbuf_16,
+        61.5 ps later with the new pins, worst sink slack 0.148 ns, clock 3.295 to 3.296 ns, inside the window
+    latest clock arrival at the leaf's start sinks, ss: 3.302 ns before, 3.336 ns after (+34.2 ps, 61.5 ps allowed for)
+    clock arrival at the new flops, ss: 3.329, 3.331, 3.327, 3.323 ns, flat window of the start 3.028 to 3.661 ns
+
+The first was taken, and no clock buffer was added. The MASK flops went
+into chain 4 after u_ring/u_config_bank/active_bank[0], the flop of that
+chain nearest the leaf on this start.
+
+Cells and places. 39 planned cells and, from the repair rounds, slew
+buffers and diodes: 67 cells by the script's count (diodes included), 45
+by sign-off's, on whole fillers (126 taken out, none cut or added). The
+site check passed over 4,379 filler stretches (2,156 for other nets'
+wiring over the pins, 1,170 for obstructions, 1,053 for access), and the
+wiring of 101 nets over the chosen sites was released from holding.
+
+Rounds. Every net that the ECO does not touch stays held while the
+touched nets are routed:
+
+::
+
+    round 1: held pass on 152 nets, 9333 held, 0 router markers
+    round 1: setup 0.988 ns, hold 0.065 ns, 10 nets over the antenna ratio, 38 touched pins over 0.675 ns of slew
+    round 2: held pass on 44 nets, 9447 held, 0 router markers
+    round 2: setup 0.984 ns, hold 0.065 ns, 6 nets over the antenna ratio, 0 touched pins over 0.675 ns of slew
+    round 3: held pass on 12 nets, 9479 held, 0 router markers
+    round 3: setup 0.972 ns, hold 0.065 ns, 1 nets over the antenna ratio, 0 touched pins over 0.675 ns of slew
+    round 4: held pass on 3 nets, 9488 held, 0 router markers
+    round 4: setup 0.972 ns, hold 0.065 ns, 0 nets over the antenna ratio, 0 touched pins over 0.675 ns of slew
+
+Frozen figures (signoff run signoff/correlator_mask.toml --only frozen):
+7 of 7 items pass, cells_added 45 (goal 120), cells_removed 0,
+cells_moved 0, cells_resized 0, nets_rerouted 182 (goal 200).
+
+Timing through the touched pins (reports/eco_timing.txt) stays positive;
+the result registers lose setup (result_data[11] from 7.077 to 5.706 ns),
+and their hold slack lies between 0.455 and 0.550 ns after the change
+(0.376 to 0.787 ns before).
+
+What failed on this start. The first run stopped at its query: the walk of
+eight logic levels from the bank gate's enable no longer reached phase_b,
+which sits in the input region's west mouth now and reaches the gate
+through buffers; the walk now passes through buffers. The second run did
+not converge: the result muxes stood 220 um from their result registers,
+placed by the centroid of every pin they touch, drove them at up to
+1.0 ns of slew, and the held routing left a marker at an SRAM edge that
+the cleanup pass could not clear. A gate whose output feeds one register
+now goes beside that register, and each net counts once in a cell's
+target.
+
+Release 1.1
+-----------
 
 Release 1.1 adds the MASK register (interface, Chamber mask) to the routed
 release 1.0 top as a functional ECO (plan, ECO 1). eco/chamber_mask/eco.tcl
