@@ -11,6 +11,29 @@ clean-checkout ``make signoff`` of commit f67bcd5 (runs/build_of_record_1_0.rst)
 unless another run is named. The views named here are written by ``make
 handoff`` from that build (README, Hand-off views).
 
+Release 1.2
+-----------
+
+Release 1.2 rebuilds the top's placement, the clock tree below the trunk,
+routing and the post-route stage from the frozen RTL, and applies the
+chamber mask ECO again on the result (plan, Release 1.2). For the chip
+nothing changes at the boundary: the outline, every pin with its shape,
+layer and order, the power pins, the macro places and the H-tree trunk
+with its taps are release 1.0's, and ``make abstract-pins`` compares the
+new abstract's pin shapes with release 1.0's. The matcher's layout and
+views are unchanged.
+
+The figures that move come from the clock and the placement. Skew is now
+measured over every clk_bx sink, the SRAM clock pins among them, in the
+flat run: release 1.0 had 0.971 ns there (Clocking). On the release 1.2
+top, in its development run at commit 033bd28, the flat run gives 0.633
+ns of skew over 8,530 sinks (3.028 ns at u_sram0's clk0 to 3.661 ns at a
+partition flop), 3.661 ns of insertion and 41.4 ps of tap spread at ss,
+and the top holds 306 antenna diodes (3,714 before). Sign-off of that top
+gave setup +1.051 ns at ss and hold +0.035 ns at ff. These figures are
+from a development run and will be restated from the release's build of
+record (runs/closure_1_2.rst, runs/clock_tree_1_2.rst).
+
 Release 1.1
 -----------
 
