@@ -406,3 +406,39 @@ run read.
      -
      - b9c032b
      - correlator_route_antennas.rst
+   * - correlator release 1.2 tree stage, west arm, tree estimate 0.387 ns
+     - correlator
+     - clock tree
+     - +1.460
+     - 0
+     - +0.051
+     -
+     -
+     -
+     -
+     - abd1724
+     - clock_tree_1_2.rst
+   * - correlator release 1.2 development run, place to GDS, flat skew 0.633 ns, 306 diodes
+     - correlator
+     - GDS, sign-off (fails only record, levels and lvs, which need the matcher's own run and new recorded figures)
+     - +1.051
+     - 0
+     - +0.035
+     - 0
+     - 0
+     -
+     - 165,250
+     - 033bd28
+     - closure_1_2.rst
+   * - chamber mask ECO on the release 1.2 top, first run that converged
+     - correlator_mask
+     - GDS, frozen check (cells_added 45, nets_rerouted 182)
+     - +0.972 (ECO's own)
+     - 0
+     - +0.065 (ECO's own)
+     - 0
+     - 0
+     -
+     -
+     - 90b05ba
+     - correlator_mask_eco.rst
