@@ -613,7 +613,9 @@ How it is built:
   obstruction lies that near, and each pin has a free via to met2. The
   nearest clear stretch is taken unless a nearer one with a few nets over
   its pins costs less (20 um a net, 40 um a failed rule), and those nets
-  are then routed again with the cell's own.
+  are then routed again with the cell's own. A stretch with clock wiring
+  over its pins is never taken, and a gate whose output feeds one register
+  is placed beside that register.
 * The new flops are stitched into the nearest top clk_bx chain right after
   the flop nearest to them, and the script writes the insertion for the
   scan order check.
@@ -622,9 +624,10 @@ How it is built:
   (its wiring stands in as obstructions). The held detailed route is capped
   at 10 iterations. The nets of any marker left are routed once more, held
   in the same way, and one normal detailed route may clear the rest. Rounds
-  of diodes, slew buffers and delay cells on the touched nets follow until
-  none is needed, each routing only the nets that it changed, then the
-  final views and SPEF are written as for release 1.0.
+  of diodes, slew buffers and delay cells on the touched nets, the released
+  ones among them, follow until none is needed, each routing only the nets
+  that it changed, then the final views and SPEF are written as for
+  release 1.0. A slow net's buffer is a buf_8 beside its driver.
 
 signoff/correlator_mask.toml signs the ECO off against the top's locked
 limits, with a [frozen] table against the 1.0 database and the goals above.
