@@ -1,19 +1,19 @@
 name,figure,value
 correlator,bench_latency_cycles,12
 correlator,bench_lcts_per_bx,8
-correlator,cell_area_um2,160847
+correlator,cell_area_um2,165251
 correlator,core_area_um2,3.02122e+06
 correlator,die_area_um2,3.03657e+06
 correlator,excepted_endpoints,324
 correlator,exceptions,8
-correlator,hold_slack_ns,0.052721
+correlator,hold_slack_ns,0.035271
 correlator,max_delays_ns,62.475
 correlator,period_ns,12.475
-correlator,power_mw,84.8374
-correlator,setup_slack_ns,1.50086
+correlator,power_mw,84.4795
+correlator,setup_slack_ns,1.05144
 correlator,synth_cells,4627
 correlator,timed_endpoints,13180
-correlator,wire_length_um,1.35576e+06
+correlator,wire_length_um,1.43794e+06
 correlator_mask,bench_latency_cycles,12
 correlator_mask,bench_lcts_per_bx,8
 correlator_mask,bench_masked_latency_cycles,12
