@@ -25,14 +25,15 @@ views are unchanged.
 
 The figures that move come from the clock and the placement. Skew is now
 measured over every clk_bx sink, the SRAM clock pins among them, in the
-flat run: release 1.0 had 0.971 ns there (Clocking). On the release 1.2
-top, in its development run at commit 033bd28, the flat run gives 0.633
-ns of skew over 8,530 sinks (3.028 ns at u_sram0's clk0 to 3.661 ns at a
-partition flop), 3.661 ns of insertion and 41.4 ps of tap spread at ss,
-and the top holds 306 antenna diodes (3,714 before). Sign-off of that top
-gave setup +1.051 ns at ss and hold +0.035 ns at ff. These figures are
-from a development run and will be restated from the release's build of
-record (runs/closure_1_2.rst, runs/clock_tree_1_2.rst).
+flat run: release 1.0 had 0.971 ns there (Clocking). The release 1.2
+top, rebuilt from a clean checkout of commit 6332909 and equal byte for
+byte to its development run, gives 0.633 ns of skew over 8,530 sinks in
+the flat run (3.028 ns at u_sram0's clk0 to 3.661 ns at a partition
+flop), 3.661 ns of insertion and 41.4 ps of tap spread at ss, and holds
+306 antenna diodes (3,714 before). Its sign-off gave setup +1.051 ns at ss,
+hold +0.035 ns at ff and 84.48 mW (runs/build_6332909.rst). The hand-off
+views of release 1.2 are not written yet, since the ECO top that they
+come from does not complete at this commit (README, Status).
 
 Release 1.1
 -----------

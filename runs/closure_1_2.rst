@@ -176,3 +176,7 @@ Run time
 The route stage took 35 minutes at four threads (release 1.0: 13), most
 of it in detailed routing and the two antenna rounds after it. The
 post-route stage took 7 minutes (release 1.0: 15).
+
+The clean-checkout build of commit 6332909 produced the same top database
+byte for byte, and sign-off of it passed every check apart from the
+figures recorded for release 1.0 (runs/build_6332909.rst).
