@@ -67,7 +67,40 @@ placed by the centroid of every pin they touch, drove them at up to
 1.0 ns of slew, and the held routing left a marker at an SRAM edge that
 the cleanup pass could not clear. A gate whose output feeds one register
 now goes beside that register, and each net counts once in a cell's
-target.
+target. That is the run above, at commit 90b05ba.
+
+Sign-off of that run (signoff run signoff/correlator_mask.toml on the
+development build) then failed two checks of its own besides the goal
+row, which it asked to remove since nets_rerouted was met:
+
+::
+
+    FAIL  electrical   11 of 19 items passed
+          fail slew/func/ss_100C_1v60: 5 pins over; worst u_ring/u_config_bank/_497_/A 2.727 ns (at most 0.75)
+          fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_ring/u_config_bank/wire1089/X 514 fF (at most 495.3)
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/tt_025C_1v80: 152.72 ps (at most 150), u_lookup1/bank$_DFFE_PP_/CLK
+
+The slow pins sat on nets that the ECO had released from holding, which
+its repair rounds did not look at, and the clock pin on a leaf of the
+input region's tree whose wiring had been released and was routed again
+round the held nets. Two changes followed: the released nets count as
+touched, so their slow inputs are repaired, and a site with clock wiring
+over its pins is never taken. With them the ECO did not converge in five
+rounds: three inputs on MASK bit 1's net (chamber_mask[1]) stayed at 0.77
+to 0.93 ns, each new slew buffer slow again in the next round. Placing the
+slew buffer as a buf_8 beside the net's driver instead of at the slow
+inputs' centroid (commit 85d3569) did not change that: the buffer goes to
+the nearest filler stretch with clear pin access, up to 90 um away, and
+the held routing still takes the wire round the held nets. This is open
+(signoff/pending, mask_layout). The next attempt should drive each MASK
+bit from one strong buffer beside its flop, so that the flop's own net
+stays short, before any routing.
+
+The clean-checkout build of commit 6332909 (runs/build_6332909.rst) ran
+the ECO as it stood before the placement change, and stopped as the
+second development run did, with one router marker after the cleanup
+pass of round 4.
 
 Release 1.1
 -----------
