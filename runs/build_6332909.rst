@@ -48,9 +48,30 @@ Results
        u_matcher1/u_window/range_word[354]), insertion 3.661 ns, tap
        spread 41.4 ps
 
+The run ended after 107 minutes with ``signoff: 16 passed, 11 failed``:
+
+::
+
+    signoff: failed checks: mask_layout correlator_signoff mask_floorplan mask_scan_shift
+      mask_hold_buffers mask_diodes mask_clocks mask_signoff mask_flat_timing mask_ir_sum mask_fourstate
+
+Besides the rows above, the clock reports at the tree stage and on the
+final database passed (quoting the flat run: skew 0.633 ns, insertion
+3.661 ns), the IR sum over both levels passed (0.2417% and 0.2402%), and
+the four-state runs passed. The ECO (mask_layout) stopped after 1,218 s
+with one router marker after the cleanup pass of its fourth round, as in
+its development run with the same script (runs/correlator_mask_eco.rst),
+and the ECO top's nine checks and its four-state run could not run. The
+top's sign-off failed only its record item.
+
 ``signoff run signoff/correlator.toml --record`` on this build, from a
 checkout of 6332909, gave SIGNOFF PASS with 31 checks and wrote the top's
 figures (setup +1.051 ns at ss, hold +0.035 ns at ff, 84.48 mW, 165,251
 um2 of cell area, 1,437,940 um of wire), committed in 7f7bcb4. Power and
 every figure through an SRAM rest on the SRAM's typical-only view and are
 estimates.
+
+``signoff run signoff/correlator.toml --release`` on this build, from a
+checkout of 7f7bcb4 (this commit's sign-off files with the new figures),
+gave SIGNOFF PASS with 32 checks. No release run of the ECO top and no
+hand-off were possible.

@@ -442,3 +442,15 @@ run read.
      -
      - 90b05ba
      - correlator_mask_eco.rst
+   * - clean-checkout make signoff of 6332909 (release 1.2 top and matcher; ECO stopped)
+     - both
+     - GDS, sign-off; top SIGNOFF PASS with --release after the record run; ECO layout failed
+     - +1.051
+     - 0
+     - +0.035
+     - 0
+     - 0
+     -
+     - 165,251
+     - 6332909
+     - build_6332909.rst
