@@ -122,3 +122,14 @@ manifest, naming the ECO stage and its database for every top view.
 
 The read-back checks failed their bad inputs as expected, as for release
 1.0.
+
+Release 1.2, not yet released
+-----------------------------
+
+On the clean-checkout build of commit 6332909 (runs/build_6332909.rst),
+after the record run had written the release 1.2 top's figures,
+``signoff run signoff/correlator.toml --release`` from a checkout of
+7f7bcb4 on that build folder gave SIGNOFF PASS for the top, 32 checks,
+with nothing open. The ECO top could not be built at that commit, so its
+release run, the matcher's and the hand-off wait for release 1.2's build
+of record.
