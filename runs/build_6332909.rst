@@ -1,7 +1,7 @@
 Clean-checkout build of commit 6332909 (release 1.2, not the build of record)
 =============================================================================
 
-One ``make signoff`` of commit 6332909 in a fresh clone (/work/bor12) with
+One ``make signoff`` of commit 6332909 in a fresh clone with
 an empty build folder, started at 03:07 UTC, four threads a tool on the
 15-core machine. It is not release 1.2's build of record: its chamber mask
 ECO script predates the changes that the ECO needed on the new top, and
