@@ -66,7 +66,9 @@ $(mask_build)/1_synth.v: $(mask_stamps)/synth
 # run at ss.
 ECO_SKEW_FILE ?= $(correlator_flat_clock)
 export ECO_SKEW_FILE
-mask_eco_inputs := $(correlator_build)/6_final.odb $(mask_dir)/eco.tcl $(mask_dir)/skew_window.tcl $(correlator_sdc) \
+mask_eco_inputs := $(correlator_build)/6_final.odb $(mask_dir)/eco.tcl $(mask_dir)/skew_window.tcl \
+	$(mask_dir)/liberty_tables.py $(mask_dir)/plan_estimate.tcl tests/cases/eco_plan_estimate.tcl \
+	tests/cases/eco_liberty_bad.lib $(correlator_sdc) \
 	flow/correlator/extract.tcl flow/correlator/libraries.tcl $(correlator_sram_lib) $(correlator_matcher_libs) \
 	$(ECO_SKEW_FILE)
 
@@ -76,6 +78,8 @@ $(mask_stamps)/eco: $(mask_eco_inputs) mask-force
 $(mask_build)/6_final.odb: $(mask_stamps)/eco
 	@mkdir -p $(mask_logs) $(mask_reports)
 	tclsh tests/cases/eco_skew_window.tcl
+	python3 $(mask_dir)/liberty_tables.py 0.4 $(slow_lib) > $(mask_build)/liberty_case.tcl
+	tclsh tests/cases/eco_plan_estimate.tcl $(mask_build)/liberty_case.tcl
 	BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) ECO_BUILD=$(mask_build) \
 		openroad -threads $(correlator_threads) -no_init -exit -log $(mask_logs)/6_eco.log $(mask_dir)/eco.tcl
 
