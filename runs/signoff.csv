@@ -18,19 +18,19 @@ correlator_mask,bench_latency_cycles,12
 correlator_mask,bench_lcts_per_bx,8
 correlator_mask,bench_masked_latency_cycles,12
 correlator_mask,bench_masked_lcts_per_bx,6
-correlator_mask,cell_area_um2,161303
+correlator_mask,cell_area_um2,165940
 correlator_mask,core_area_um2,3.02122e+06
 correlator_mask,die_area_um2,3.03657e+06
 correlator_mask,excepted_endpoints,324
 correlator_mask,exceptions,8
-correlator_mask,hold_slack_ns,0.054635
+correlator_mask,hold_slack_ns,0.035352
 correlator_mask,max_delays_ns,62.475
 correlator_mask,period_ns,12.475
-correlator_mask,power_mw,84.8418
-correlator_mask,setup_slack_ns,1.50549
+correlator_mask,power_mw,84.4888
+correlator_mask,setup_slack_ns,1.04299
 correlator_mask,synth_cells,4698
 correlator_mask,timed_endpoints,13196
-correlator_mask,wire_length_um,1.36018e+06
+correlator_mask,wire_length_um,1.45284e+06
 matcher,cell_area_um2,105340
 matcher,core_area_um2,205017
 matcher,die_area_um2,215096
