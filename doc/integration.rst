@@ -23,17 +23,34 @@ with its taps are release 1.0's, and ``make abstract-pins`` compares the
 new abstract's pin shapes with release 1.0's. The matcher's layout and
 views are unchanged.
 
-The figures that move come from the clock and the placement. Skew is now
-measured over every clk_bx sink, the SRAM clock pins among them, in the
-flat run: release 1.0 had 0.971 ns there (Clocking). The release 1.2
-top, rebuilt from a clean checkout of commit 6332909 and equal byte for
-byte to its development run, gives 0.633 ns of skew over 8,530 sinks in
-the flat run (3.028 ns at u_sram0's clk0 to 3.661 ns at a partition
-flop), 3.661 ns of insertion and 41.4 ps of tap spread at ss, and holds
-306 antenna diodes (3,714 before). Its sign-off gave setup +1.051 ns at ss,
-hold +0.035 ns at ff and 84.48 mW (runs/build_6332909.rst). The hand-off
-views of release 1.2 are not written yet, since the ECO top that they
-come from does not complete at this commit (README, Status).
+The figures that move come from the clock and the placement. The
+handed-off top of release 1.2 is the ECO top (correlator_mask), from the
+build of record, the clean-checkout ``make signoff`` of commit 288eefe
+(runs/build_288eefe.rst), and its views come from that build
+(runs/handoff_manifest.txt). ``make abstract-pins`` found all 1,037 pin
+shapes of its abstract as in release 1.0. The register map is release
+1.1's (MASK at 0x0002). Skew is now measured over every clk_bx sink, the
+SRAM clock pins among them: 0.616 ns over 8,534 sinks in the flat run
+(3.044 ns at u_sram0's clk0 to 3.661 ns at a partition flop), against
+0.971 ns on release 1.0, with 3.661 ns of insertion and 41.4 ps of tap
+spread at ss. Sign-off gives setup +1.043 ns at ss, hold +0.035 ns at
+ff and 84.49 mW; flat timing +1.050 ns and +0.060 ns at the top, +1.700
+and +0.050 ns inside each partition; IR summed over both levels 0.2417%
+and 0.2403%; 320 antenna diodes (3,714 in release 1.0).
+
+Weaknesses the chip should know of:
+
+* the tree stage's skew estimate (0.387 ns) fell 0.25 ns short of the
+  routed skew (0.633 ns on the top without the ECO), since it takes the
+  clock wires on met3 and the long branches route on met4 and met5; the
+  routed skew leaves 67 ps (84 ps on the ECO top) under 0.7 ns;
+* hold at ff has +0.035 ns of margin at the top (sign-off);
+* every figure through an SRAM is an estimate (SRAM figures that are
+  estimates);
+* the top's route stage takes 28 minutes and the whole build 96, so a
+  change below the trunk costs about an hour and a half to re-sign;
+* the ECO routed 190 nets again against at most 200, with released start
+  nets up to 0.641 ns of slew against the script's 0.675 ns.
 
 Release 1.1
 -----------

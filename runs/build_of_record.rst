@@ -114,7 +114,7 @@ from checkouts of the same commit on this build folder, and its figures
 replaced the earlier rows of runs/signoff.csv, and
 ``signoff run signoff/correlator_mask.toml --release`` was run on it
 (runs/release.rst). The hand-off views of release 1.1 were written and
-read back from this build (runs/handoff_manifest.txt).
+read back from this build (runs/handoff_manifest_1_1.txt).
 
 Not run: a chip-level assembly, crosstalk and dynamic IR, test pattern
 generation, and gate-level simulation with back-annotated delays, as for

@@ -4,6 +4,118 @@ Chamber mask ECO
 On the release 1.2 top
 ----------------------
 
+Third attempt: long nets planned before routing (converged)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script of commit 4b20cc3 plans the ECO's long nets at placement,
+before the first held pass. Each MASK flop drives only a buf_8 beside it
+(eco_mask_far_k) and its scan link. Every new net whose pins span more
+than 150 um, and every touched or released net of the start estimated
+over 0.675 ns, gets repeaters at most 200 um apart on the line to each
+group of far loads, and a buffer beside a slow driver. Repeaters are
+buf_4, buf_8 or buf_12, sized for 0.5 ns from the slow Liberty tables at
+0.2 fF/um and 0.893 ohm/um, with a detour factor of 1.6 on the spanning
+tree's length: the 90th percentile of routed over spanning-tree length
+for the 113 nets over 150 um in round 1 of the run at commit 85d3569
+(mean 1.34). The estimated slew of every touched pin is checked against
+0.675 ns before routing (plan_estimate.tcl; its bad cases in
+tests/cases/eco_plan_estimate.tcl fail as they must). The read and
+cathode valid gates are of size 2.
+
+Figures from the build of record at 288eefe (runs/build_288eefe.rst);
+a second build of the same commit in the development worktree gave the
+same reports and databases byte for byte:
+
+::
+
+   net plan: 24 repeaters added, 189 touched nets, worst estimate 0.578 ns, 0 pins over 0.675 ns
+   round 1: held pass on 189 nets, 9320 held, 0 router markers
+   round 1: setup 0.988 ns, hold 0.070 ns, 7 nets over the antenna ratio, 0 touched pins over 0.675 ns of slew
+   round 2: held pass on 8 nets, 9501 held, 0 router markers
+   round 3: held pass on 2 nets, 9507 held, 0 router markers
+   round 4: held pass on 2 nets, 9507 held, 0 router markers
+   round 5: held pass on 1 nets, 9508 held, 0 router markers
+   round 5: setup 0.988 ns, hold 0.070 ns, 0 nets over the antenna ratio, 0 touched pins over 0.675 ns of slew
+   77 cells added, 170 fillers taken out under them
+   190 nets routed again, and 89 nets released from holding
+   24 repeaters planned before routing, 0 slew buffers added after routing
+   3662 filler stretches passed over by the site check: 1897 for wiring, 705 for obstructions, 808 for access
+
+Long nets, planned against routed (reports/eco_plan_routed.txt, 130
+nets; routed over planned length 0.74 on average, 11 over 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Planned (um)
+     - Routed (um)
+     - Slew routed, ss (ns)
+   * - eco_mask_far_0_net (MASK bit 0, 3 + 1 repeaters)
+     - 820
+     - 530
+     - 0.285
+   * - eco_mask_far_1_net (bit 1, 3 + 1 repeaters)
+     - 880
+     - 739
+     - 0.393
+   * - eco_mask_far_2_net (bit 2, 2 + 2 + 1 repeaters)
+     - 950
+     - 728
+     - 0.405
+   * - eco_mask_far_3_net (bit 3, 4 + 1 repeaters)
+     - 865
+     - 608
+     - 0.332
+   * - eco_mask_plan_4_net (read select, 12 loads)
+     - 984
+     - 614
+     - 0.376
+   * - u_events/net1989 (released start net)
+     - 852
+     - 1,323
+     - 0.641
+   * - net1241 (released start net)
+     - 942
+     - 1,361
+     - 0.527
+   * - u_events/net1598 (released start net)
+     - 806
+     - 978
+     - 0.558
+
+The released start nets keep the start's routing topology around the
+held wiring, so they route longer than planned; the worst sits 34 ps under
+the script's 0.675 ns. Three repeaters (eco_mask_plan_4, 11 and 22) stand
+195 to 212 um from their point on the line, since the site check found
+no clear stretch nearer. Both are listed as weaknesses (README, Status).
+
+Clock leaf: clknet_1_1 of the bank's gated clock, 8 sinks; latest clock
+at the leaf's start sinks 3.302 ns before, 3.351 ns after (+49.9 ps,
+61.5 ps allowed for); the new flops at 3.341, 3.338, 3.344 and 3.350 ns,
+inside the start's flat window of 3.028 to 3.661 ns. No clock buffer was
+added. The MASK flops sit in chain 4 after active_bank[0] (reports/scan_insert.txt).
+
+Frozen figures (sign-off of the build of record): 7 of 7 items pass,
+cells_added 63 (goal 120), cells_removed 0, cells_moved 0, cells_resized
+0, nets_rerouted 190 (goal 200). Electrical 19 of 19 and clocks 16 of 16
+pass; SIGNOFF PASS with 32 checks, setup +1.043 ns, hold +0.035 ns.
+
+What failed on the way in this attempt, in development runs before
+commit 4b20cc3 on the clean-checkout build folder of 6332909: run 1 found no
+stretch for a repeater; runs 2 and 3 released 110 and 98 nets (209 nets
+routed in round 1), so the blocker cost rose; run 4 left 2 router shorts
+at sites that failed the rules, so the rule cost rose from 40 to 200 um;
+run 5 stopped at its estimate (phase_error, 0.715 ns, a slow short net
+from an sdfxtp_1), so short nets with slow drivers are planned too; runs
+6 and 7 left a marker at u_sram2's edge on a net released by a
+repeater, so a marker now has its surroundings routed again; run 7 kept
+an and2b_1 of the read path at 0.78 to 0.93 ns for three rounds, so the
+gates went to size 2. Run 8 converged as above.
+
+Earlier attempts on this start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Release 1.2 runs the ECO again on its own routed top, which is the frozen
 start now (plan, Release 1.2). The figures here are from the development
 run of ``make gds-mask`` on that top at commit 90b05ba (build folder of the

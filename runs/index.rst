@@ -454,3 +454,27 @@ run read.
      - 165,251
      - 6332909
      - build_6332909.rst
+   * - chamber mask ECO on the release 1.2 top, third attempt, long nets planned before routing (development worktree, second build of the same commit)
+     - correlator_mask
+     - GDS, frozen and goals (cells_added 63, nets_rerouted 190)
+     - +0.988 (ECO's own)
+     - 0
+     - +0.070 (ECO's own)
+     - 0
+     - 0
+     -
+     -
+     - 288eefe
+     - correlator_mask_eco.rst
+   * - build of record of release 1.2, clean-checkout make signoff of 288eefe, 27 passed, 0 failed; --release passes on matcher, top and ECO top
+     - both
+     - GDS, sign-off, release runs, hand-off
+     - +1.043 (ECO top)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 41,171
+     - 165,940
+     - 288eefe
+     - build_288eefe.rst

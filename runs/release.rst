@@ -106,7 +106,7 @@ matcher's, which are release 1.0's. It ran in a checkout of commit
 8f2d2d9 on the build folder, since de35d8e wrote the manifest's stage
 field with commas; the two commits differ in no file that a stage reads,
 only in flow/handoff/handoff.sh's manifest text and in comments and
-pending reasons under signoff/. runs/handoff_manifest.txt is the
+pending reasons under signoff/. runs/handoff_manifest_1_1.txt is the
 manifest, naming the ECO stage and its database for every top view.
 
 ::
@@ -123,13 +123,51 @@ manifest, naming the ECO stage and its database for every top view.
 The read-back checks failed their bad inputs as expected, as for release
 1.0.
 
-Release 1.2, not yet released
------------------------------
+Release 1.2
+-----------
 
-On the clean-checkout build of commit 6332909 (runs/build_6332909.rst),
-after the record run had written the release 1.2 top's figures,
-``signoff run signoff/correlator.toml --release`` from a checkout of
-7f7bcb4 on that build folder gave SIGNOFF PASS for the top, 32 checks,
-with nothing open. The ECO top could not be built at that commit, so its
-release run, the matcher's and the hand-off wait for release 1.2's build
-of record.
+Release 1.2 is commit 288eefe. Its build of record is the clean-checkout
+``make signoff`` of that commit (runs/build_288eefe.rst), which ended
+with ``signoff: 27 passed, 0 failed``. On that build, in the build's own
+checkout, which sits beside the locked limits:
+
+::
+
+   signoff run signoff/matcher.toml --release --out build/signoff/matcher_release
+   SIGNOFF PASS matcher: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+   signoff run signoff/correlator.toml --release --out build/signoff/correlator_release
+   SIGNOFF PASS correlator: 32 passed; not applicable: rebuilt, faults
+
+   signoff run signoff/correlator_mask.toml --release --out build/signoff/correlator_mask_release
+   SIGNOFF PASS correlator_mask: 32 passed; not applicable: rebuilt, faults
+
+Before, on the clean-checkout build of 6332909, the ECO top could not be
+built and had no release run (runs/build_6332909.rst); the top's release
+run there also gave SIGNOFF PASS with 32 checks. signoff/pending was
+empty, as the release bars require.
+
+``make handoff`` then wrote release 1.2's views on this build and read
+each back: the ECO top's from build/correlator_mask/6_final.odb and the
+matcher's from build/matcher. runs/handoff_manifest.txt is the manifest
+(commit 288eefe, working tree matching it in every file that the stages
+read).
+
+::
+
+   PASS matcher read back from matcher.lef and matcher_ss.lib
+   PASS matcher read back from matcher.lef and matcher_tt.lib
+   PASS matcher read back from matcher.lef and matcher_ff.lib
+   PASS build/handoff/matcher/matcher.gds: top cell matcher, outline 506.920 x 424.320 um, 210 pin labels
+   PASS correlator read back from correlator.lef and correlator_ss.lib
+   PASS correlator read back from correlator.lef and correlator_tt.lib
+   PASS correlator read back from correlator.lef and correlator_ff.lib
+   PASS build/handoff/correlator/correlator.gds: top cell correlator, outline 2395.680 x 1267.520 um, 319 pin labels
+   PASS abstract pins: all 1037 pin shapes of build/handoff/correlator/correlator.lef as in tests/fixtures/correlator_1_0_pins.txt
+   case moved_clock_pin: FAIL abstract pins: 1 missing, 1 new, against tests/fixtures/correlator_1_0_pins.txt
+
+The read-back checks failed each of their bad inputs with the expected
+message, and ``make abstract-pins`` failed its moved clock pin, as it
+must. Not run for the release, as before: chip-level assembly, chip-level
+DRC and LVS with the block placed, timing with the chip's clock
+distribution, and a density check of the hand-off GDS with its fill.
