@@ -30,13 +30,16 @@ module ring_node (
 
     // input stage
     // The strobe is sampled in reset as well, so that a frame already running
-    // when ring_rst_n ends is not mistaken for a new one.
+    // when ring_rst_n ends is not mistaken for a new one. The reset is sampled
+    // beside it, so that a byte taken in reset is never forwarded.
     logic [7:0] data_stage;
     logic       strobe_stage;
+    logic       reset_stage_n;
 
     always_ff @(posedge ring_clk) begin
         data_stage <= ring_data_in;
         strobe_stage <= ring_strobe_in;
+        reset_stage_n <= ring_rst_n;
     end
 
     // framing
@@ -188,9 +191,14 @@ module ring_node (
                 status_error <= 1'b1;
             end
 
+            // A blocked side drops the request whatever else is held, so a
+            // request left high from power-up never reaches the clk_bx side.
+            if (blocked) begin
+                request <= 1'b0;
+            end
+
             if (command_busy && !acknowledged) begin
                 if (blocked) begin
-                    request <= 1'b0;
                     command_busy <= 1'b0;
                     status_error <= 1'b1;
                 end else if (request && acknowledge_sync) begin
@@ -236,13 +244,17 @@ module ring_node (
         end
     end
 
+    logic forward_strobe;
+
+    assign forward_strobe = strobe_stage && reset_stage_n;
+
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             ring_strobe_out <= 1'b0;
             ring_data_out <= 8'd0;
         end else begin
-            ring_strobe_out <= strobe_stage;
-            ring_data_out <= strobe_stage ? forward_byte : 8'd0;
+            ring_strobe_out <= forward_strobe;
+            ring_data_out <= forward_strobe ? forward_byte : 8'd0;
         end
     end
 
