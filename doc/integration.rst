@@ -371,7 +371,7 @@ Both resets are synchronous and active low, ``rst_n`` on clk_bx and
 ``ring_rst_n`` on ring_clk. Either may be asserted alone, at any time, for
 one cycle or more, and the block needs no order between them. Each must see
 its own clock running while it is asserted. What each clears is listed in
-doc/interface.rst (Resets).
+the interface specification (Resets).
 
 After ``rst_n`` the block is empty and not aligned. Chamber words are
 ignored until the first ``chamber_bx0``, which sets the ``aligned`` status
@@ -381,14 +381,15 @@ The SRAM contents are kept but are not to be trusted. Software must
 therefore, for each chamber, write the whole map into bank 1 (the standby
 bank), request a bank swap, and write the anode delay again. It can then
 read the status register and check ``aligned`` and the four ``map_valid``
-bits. For about six ring_clk cycles after ``rst_n`` ends, ring commands are
-answered with the error status and must be sent again.
+bits. A command whose eighth byte comes while ``rst_n`` is asserted, or up to
+eight ring_clk cycles after it ends, may end with the error bit instead of
+running, and must then be sent again.
 
 After ``ring_rst_n`` the ring node has lost its framing and the status of
 any command in flight, but the clk_bx side keeps its configuration and the
-traffic goes on. Software must wait two ring_clk cycles, then read the
-status of the last command again. A command that the clk_bx side had
-already accepted has run, although its result is lost.
+traffic goes on. Software can send its next frame from the first cycle after
+the reset. A command that the clk_bx side had already accepted has run,
+although its result is lost.
 
 Scan
 ----

@@ -94,10 +94,11 @@ word and phase B the cathode half. ``chamber_bx0`` is high in phase A of
 BX 0. The top keeps a 12-bit BX counter, which counts BX modulo 4096 and is
 set to 0 by every BX0. The orbit length is not checked.
 
-After ``rst_n`` the phase is unknown. Chamber halves are then discarded and
-no event is sent to the partitions (``event_strobe`` stays low) until the
-first BX0 is seen. That cycle becomes phase A of BX 0 and the ``aligned``
-status bit is set.
+After ``rst_n`` the top is not aligned. Before the first BX0 the phase
+alternates from the reset, and register commands execute in its phase B
+cycles. Chamber halves are discarded and no event is sent to the partitions
+(``event_strobe`` stays low) until the first BX0 is seen. That cycle becomes
+phase A of BX 0 and the ``aligned`` status bit is set.
 
 A BX0 in a cycle that the current alignment calls phase B is a phase error.
 The phase is realigned to it, the sticky ``phase_error`` status bit is set,
@@ -111,6 +112,14 @@ anode half taken in the BX0 cycle itself, which is the anode half of the new
 BX 0. With the BX0 in cycle T, the LCT ports read zero in cycles T + 1 to
 T + 11, and LCT0 of the new BX 0 leaves in cycle T + 12. A BX0 in phase A
 only sets the BX counter to 0.
+
+The cycle of a realigning BX0 is still the phase B of the old alignment, and
+so is the cycle of a first BX0 that arrives in phase B. A register command
+waiting for a BX boundary executes in such a cycle, and one accepted in it
+executes in the next cycle, the phase B of the new BX 0. A DELAY_k load in the
+BX0 cycle keeps that cycle's anode half. ``phase_error`` is set at the end of
+the cycle after a realigning BX0, so a STATUS read that executes in either
+cycle does not show it yet.
 
 Chamber halves
 --------------
@@ -304,10 +313,10 @@ Anode delay
 -----------
 
 Each chamber has a delay of 0 to 7 BX. A new delay is loaded at a BX
-boundary, and at that moment every entry of that chamber's delay line is
-marked empty. For the next d BX, d being the new delay, the chamber's events
-carry no anodes, so no anode pair is ever delivered twice or skipped
-silently. The blind interval is therefore the new delay, up to 7 BX.
+boundary, and at that moment every entry of that chamber's delay line
+written before that cycle is marked empty. For the next d BX, d being the
+new delay, the chamber's events carry no anodes, so no anode pair is ever
+delivered twice or skipped silently. The blind interval is therefore the new delay, up to 7 BX.
 
 Chamber mask
 ------------
@@ -372,9 +381,9 @@ The ring runs on ``ring_clk``. A frame is exactly eight bytes on
 least one cycle with strobe low, and a frame starts only in a cycle in which
 strobe is high after a cycle in which it was low. Strobe is sampled during
 ``ring_rst_n`` too, so a frame that starts in the first cycle after the reset
-is taken, and one that was already running when the reset ended is ignored.
-A strobe-high run shorter than eight bytes is discarded. Bytes after the
-eighth, while strobe stays high, are ignored.
+is taken and executed, and a run that was already running when the reset
+ended is not taken as a frame. A strobe-high run shorter than eight bytes is
+not executed.
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +399,15 @@ eighth, while strobe stays high, are ignored.
    * - 4 to 7
      - data, most significant byte first
 
-Every byte is forwarded to ``ring_data_out`` and ``ring_strobe_out`` exactly
-two ``ring_clk`` cycles after it arrives. The node forwards the hop count
-less one. A frame whose hop count reaches 0 here is executed here. A frame
-that arrives with hop count 0 is forwarded unchanged and is not executed.
-While ``ring_rst_n`` is asserted the outputs are idle (strobe low, data 0).
+A byte is forwarded to ``ring_data_out`` and ``ring_strobe_out`` exactly two
+``ring_clk`` cycles after it arrives. The first byte of every run that starts
+on a rising strobe is forwarded as a hop count, less one unless it is 0, and
+a collect for this node has its bytes replaced by position, whatever the
+run's length. A frame whose hop count reaches 0 here is executed here, and
+one that arrives with hop count 0 is not executed. Bytes that arrive while
+``ring_rst_n`` is asserted, or in the last cycle before it, are not
+forwarded, and the rest of a run that was already running when the reset
+ended is forwarded unchanged. Runs longer than eight bytes must not be sent.
 
 Commands:
 
@@ -427,7 +440,10 @@ those above is refused too. The forwarded frame of every command other
 than collect is unchanged apart from its hop count. ``ring_data_out`` is 0
 whenever ``ring_strobe_out`` is low.
 
-Register reads and writes take effect in the next BX boundary cycle. A map
+Register reads and writes take effect in the next BX boundary cycle. A
+register command executes at most two ``ring_clk`` cycles plus five
+``clk_bx`` cycles after the ``ring_clk`` edge that takes its eighth byte, and
+done is set at most eight ``ring_clk`` cycles after it executes. A map
 write ends with the SRAM write, and a map read once the word is in the
 result register. Only reads change the result register, and
 ``ring_rst_n`` clears it. A collect takes the result register as it is, so
@@ -498,8 +514,8 @@ the table is refused with the error bit.
 Reading SWAP returns 0. Unused bits read as 0. MASK is kept by
 ``ring_rst_n`` and cleared by ``rst_n``. Every DELAY_k write loads
 the delay and empties that chamber's delay line, even when the value is
-unchanged. A phase error in the same cycle as a write of 1 to
-``phase_error`` leaves the bit set.
+unchanged. A phase error in the cycle in which a write of 1 to
+``phase_error`` executes, or in the cycle before, leaves the bit set.
 
 Clock domain crossing
 ---------------------
@@ -513,12 +529,11 @@ put into the copy, and the acknowledge is raised. The ring side then takes
 the read data, drops the request, and marks the command done once the
 acknowledge has fallen.
 
-The handshake relies on clk_bx running while the ring is in use. A command
-that the clk_bx side has accepted is executed within a BX, long before the
-ring side can deliver another frame. If clk_bx is stopped after an
-acceptance, and a ``ring_rst_n`` and a new accepted frame both come before
-it runs again, the acknowledge of the older command answers the new one,
-which is then reported done without being executed.
+``clk_bx`` must run while a ring command is in flight, from its eighth byte
+until done. Otherwise the acknowledge of a command accepted before a
+``ring_rst_n`` can answer a later command, which is then reported done
+without being executed. ``ring_clk`` may stop and restart at any time while
+``ring_rst_n`` is high.
 
 Resets
 ------
@@ -530,7 +545,7 @@ Resets
      - Clears
      - Keeps
    * - ``rst_n``
-     - BX phase and counter, ``aligned``, ``phase_error``, delays (0), active banks (0), ``map_valid``, MASK (0), every valid bit in delay lines, windows and pipelines, the clk_bx side of the handshake
+     - BX phase and counter, ``aligned``, ``phase_error``, delays (0), active banks (0), ``map_valid``, MASK (0), every valid bit in delay lines, windows and pipelines, the clk_bx side of the handshake, and the LCT output registers and ``result_data``, which are zero from the first clk_bx edge with ``rst_n`` low
      - SRAM contents, the ring side
    * - ``ring_rst_n``
      - ring framing, forwarding, status, the ring side of the handshake
@@ -546,13 +561,16 @@ or invented:
   when the reset ends and lowers it only once the ring side has confirmed
   it through its synchroniser. So a pulse as short as one clk_bx cycle, or
   two pulses in a row, is always seen by the ring side.
-* While the ring side sees ``rst_n`` or that flag, it drops any request in
-  flight, marks the command with the error bit, and refuses new commands.
-  After an ``rst_n`` alone this lasts up to about six ring_clk cycles, and
-  after a ``ring_rst_n`` alone two cycles.
+* While the ring side sees ``rst_n`` or that flag, it drops its request,
+  marks any command in flight with the error bit, and refuses new commands.
+  After a ``ring_rst_n`` alone this lasts two cycles, which end before the
+  eighth byte of any frame that starts after the reset. A command whose
+  eighth byte comes while ``rst_n`` is asserted, or up to eight ring_clk
+  cycles after it ends, may end with the error bit instead of running, and
+  must then be sent again.
 * While the clk_bx side sees ``ring_rst_n`` asserted, or its own reset flag
   is still set, it accepts no request. A request that is already high when
-  either reset ends is never executed: the ring side has dropped it.
+  either reset ends is never executed, because the ring side drops it.
 * The ring side confirms the reset flag with a copy of the flag itself and
   drops its request at the next ring_clk edge. The clk_bx side lowers the
   flag when it sees the confirmation, and accepts a new request only after
@@ -595,7 +613,7 @@ Partition ports
    * - ``event_strobe``
      - in
      - 1
-     - high for one cycle in each BX once the top is aligned
+     - high for one cycle per event
    * - ``result_data``
      - out
      - 64
@@ -640,12 +658,13 @@ Event word:
      - window clear: empty the window before this event's anodes enter it
 
 Bits 67:0 form the first half that crosses the spine and bits 135:68 the
-second. ``event_strobe`` pulses once every two cycles. The result of the
-event whose strobe is in cycle E is in ``result_data`` from cycle E + 6,
-with ``result_strobe`` high in that cycle, and stays there until the next
-result, so for at least two cycles.
-The partition accepts one event every second cycle whatever the data.
-After ``rst_n`` the window is empty and ``result_data`` is zero.
+second. ``event_strobe`` is high at most once in any two cycles: every second
+cycle while the top is aligned, with gaps of any length after a reset or a
+realignment. The partition takes every event whatever the data. The result
+of the event whose strobe is in cycle E is in ``result_data`` from cycle
+E + 6, with ``result_strobe`` high in that cycle, and stays there until the
+next result, so for at least two cycles. After ``rst_n`` the window is
+empty.
 
 Only bits 1:0 of the BX number enter the LCT word. The partition keeps the
 whole number on its port so that the top sends the event word unchanged.
