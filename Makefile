@@ -165,7 +165,7 @@ $(matcher_build)/6_final.odb: $(matcher_stamps)/final
 	@mkdir -p $(matcher_logs) $(matcher_reports)
 	$(matcher_openroad) $(matcher_logs)/6_final.log flow/matcher/final.tcl
 
-$(matcher_build)/6_final.def $(matcher_build)/6_final.v $(matcher_build)/6_final.spef: \
+$(matcher_build)/6_final.def $(matcher_build)/6_final.v $(matcher_build)/6_final_ss.spef $(matcher_build)/6_final_ff.spef: \
 	$(matcher_build)/6_final.odb
 
 # GDS
@@ -291,21 +291,35 @@ fourstate-netlist: $(matcher_build)/1_synth.v $(correlator_build)/1_synth.v
 	scripts/fourstate.sh --netlist $(correlator_build)/1_synth.v --matcher-netlist $(matcher_build)/1_synth.v \
 		--out build/fourstate/netlists correlator
 
-# Flat timing across both levels, from each level's final netlist and SPEF
+# Flat timing across both levels, from each level's final netlist and SPEFs
 # The clock figures at ss are written whenever every sink has an arrival,
 # whatever the verdicts, so that the clock reports can quote a skew that
 # fails. flat-timing itself fails on the run's verdict, after its bad cases:
-# a partition SPEF with a loaded input net, which must fail its budget, and
-# a top netlist with one SRAM clock pin unconnected, which must fail naming
-# the pin and write no clock figures.
+# a partition SPEF with a loaded input net, which must fail its budget, a
+# top netlist with one SRAM clock pin unconnected, which must fail naming
+# the pin and write no clock figures, and top SPEFs swapped between the
+# corners or missing at ff, which must stop the run before timing.
 flat_out := build/flat_timing
-flat_inputs := $(correlator_build)/6_final.v $(correlator_build)/6_final.spef $(matcher_build)/6_final.v \
-	$(matcher_build)/6_final.spef $(correlator_sram_lib) $(correlator_sdc) scripts/flat_timing.sh \
-	scripts/flat_timing.tcl scripts/clock_sinks.tcl
+flat_inputs := $(correlator_build)/6_final.v $(correlator_build)/6_final_ss.spef $(correlator_build)/6_final_ff.spef \
+	$(matcher_build)/6_final.v $(matcher_build)/6_final_ss.spef $(matcher_build)/6_final_ff.spef \
+	$(correlator_sram_lib) $(correlator_sdc) scripts/flat_timing.sh scripts/flat_timing.tcl scripts/clock_sinks.tcl
 
 $(correlator_flat_clock): $(flat_inputs)
 	scripts/flat_timing.sh || true
-	@test -f $@ || { echo "$@ was not written: see $(flat_out)/ss.log"; exit 1; }
+	@test -f $@ || { echo "$@ was not written: see $(flat_out)/summary.txt"; exit 1; }
+
+define flat_input_load_case
+	for corner in ss ff; do \
+		tests/cases/flat_timing_input_load.sh $(matcher_build)/6_final_$$corner.spef $(1)/input_load_$$corner.spef || exit 1; \
+	done
+	@if $(2) FLAT_MATCHER_SPEF_PREFIX=$(1)/input_load FLAT_OUT=$(1)/input_load \
+			scripts/flat_timing.sh > $(1)/input_load.log 2>&1; then \
+		echo "$@: the bad case input_load passed"; exit 1; \
+	fi
+	@grep -q '^FAIL budget u_matcher. input max' $(1)/input_load.log || \
+		{ echo "$@: the bad case failed without the input budget"; exit 1; }
+	@grep '^FAIL budget' $(1)/input_load.log | sed 's/^/case input_load: /'
+endef
 
 define flat_sram_clock_case
 	tests/cases/flat_timing_sram_clock.sh $(1) $(2)/sram_clock.v
@@ -319,18 +333,33 @@ define flat_sram_clock_case
 	@grep '^FAIL SRAM' $(2)/sram_clock.log | sed 's/^/case sram_clock: /'
 endef
 
+# The cases link the top's own files under other names, so each run stops
+# at the SPEF check without timing anything.
+define flat_spef_corner_cases
+	@rm -f $(2)/swapped_*.spef $(2)/ff_missing_*.spef
+	ln -s $(abspath $(1)_ff.spef) $(2)/swapped_ss.spef
+	ln -s $(abspath $(1)_ss.spef) $(2)/swapped_ff.spef
+	ln -s $(abspath $(1)_ss.spef) $(2)/ff_missing_ss.spef
+	@for name in swapped ff_missing; do \
+		if $(3) FLAT_TOP_SPEF_PREFIX=$(2)/$$name FLAT_OUT=$(2)/$$name \
+				scripts/flat_timing.sh > $(2)/$$name.log 2>&1; then \
+			echo "$@: the bad case $$name passed"; exit 1; \
+		fi; \
+		test ! -f $(2)/$$name/summary_ss.txt || { echo "$@: the bad case $$name went on to timing"; exit 1; }; \
+		grep '^FAIL top SPEF' $(2)/$$name.log | sed "s/^/case $$name: /"; \
+	done
+	@grep -q '^FAIL top SPEF corners: .* is not above' $(2)/swapped.log || \
+		{ echo "$@: the bad case swapped failed without comparing the corners"; exit 1; }
+	@grep -q '^FAIL top SPEF at ff: .* is missing' $(2)/ff_missing.log || \
+		{ echo "$@: the bad case ff_missing failed without naming the file"; exit 1; }
+endef
+
 .PHONY: flat-timing
 flat-timing: $(correlator_flat_clock)
 	@mkdir -p $(flat_out)/cases
-	tests/cases/flat_timing_input_load.sh $(matcher_build)/6_final.spef $(flat_out)/cases/input_load.spef
-	@if FLAT_MATCHER_SPEF=$(flat_out)/cases/input_load.spef FLAT_OUT=$(flat_out)/cases/input_load \
-			scripts/flat_timing.sh > $(flat_out)/cases/input_load.log 2>&1; then \
-		echo "flat-timing: the bad case input_load passed"; exit 1; \
-	fi
-	@grep -q '^FAIL budget u_matcher. input max' $(flat_out)/cases/input_load.log || \
-		{ echo "flat-timing: the bad case failed without the input budget"; exit 1; }
-	@grep '^FAIL budget' $(flat_out)/cases/input_load.log | sed 's/^/case input_load: /'
+	$(call flat_input_load_case,$(flat_out)/cases)
 	$(call flat_sram_clock_case,$(correlator_build)/6_final.v,$(flat_out)/cases)
+	$(call flat_spef_corner_cases,$(correlator_build)/6_final,$(flat_out)/cases)
 	@cat $(flat_out)/summary.txt
 	@tail -n 1 $(flat_out)/summary.txt | grep -q '^PASS flat timing'
 

@@ -71,14 +71,16 @@ if {![dict exists $kit_libs $corner]} {
 set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $kit_libs $corner]
 set sram_lib [setting FLAT_SRAM_LIB build/correlator/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib]
 set top_netlist [setting FLAT_TOP_NETLIST build/correlator/6_final.v]
-set top_spef [setting FLAT_TOP_SPEF build/correlator/6_final.spef]
+set top_spef [setting FLAT_TOP_SPEF_PREFIX build/correlator/6_final]_$corner.spef
 set matcher_netlist [setting FLAT_MATCHER_NETLIST build/matcher/6_final.v]
-set matcher_spef [setting FLAT_MATCHER_SPEF build/matcher/6_final.spef]
+set matcher_spef [setting FLAT_MATCHER_SPEF_PREFIX build/matcher/6_final]_$corner.spef
 set sdc flow/correlator/correlator.sdc
 
+# A missing SPEF stops the run, because timing without it would still write
+# clock figures.
 set missing 0
 foreach {role file} [list "kit Liberty" $kit_lib "SRAM Liberty" $sram_lib "top netlist" $top_netlist \
-        "matcher netlist" $matcher_netlist "top SDC" $sdc] {
+        "matcher netlist" $matcher_netlist "top SDC" $sdc "top SPEF" $top_spef "matcher SPEF" $matcher_spef] {
     if {![file readable $file]} {
         verdict 0 "$role $file is missing"
         set missing 1
@@ -87,20 +89,13 @@ foreach {role file} [list "kit Liberty" $kit_lib "SRAM Liberty" $sram_lib "top n
 if {$missing} {
     finish
 }
+line "top SPEF $top_spef"
+line "matcher SPEF $matcher_spef, under [join $partitions {, }]"
 
 # Every copy of the partition reads the one SPEF under its own instance.
-set spefs {}
-if {[file readable $top_spef]} {
-    lappend spefs {} $top_spef
-} else {
-    verdict 0 "top SPEF $top_spef is missing, so the top's nets carry no parasitics"
-}
-if {[file readable $matcher_spef]} {
-    foreach partition $partitions {
-        lappend spefs $partition $matcher_spef
-    }
-} else {
-    verdict 0 "matcher SPEF $matcher_spef is missing, so the partitions' nets carry no parasitics"
+set spefs [list {} $top_spef]
+foreach partition $partitions {
+    lappend spefs $partition $matcher_spef
 }
 
 proc read_parasitics {} {

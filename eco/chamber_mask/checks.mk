@@ -7,7 +7,7 @@
 mask_final ?= $(mask_build)
 mask_netlist ?= $(mask_final)/6_final.v
 mask_db ?= $(mask_final)/6_final.odb
-mask_spef ?= $(mask_final)/6_final.spef
+mask_spef_prefix ?= $(mask_final)/6_final
 mask_synth_netlist ?= $(mask_build)/1_synth.v
 mask_rtl_patch ?= $(mask_dir)/rtl.patch
 mask_scan_insert ?= $(mask_reports)/scan_insert.txt
@@ -86,27 +86,23 @@ scan-shift-mask: scan-order-cases
 
 # Flat timing
 # The bad cases are release 1.0's: a loaded input net of the partition's
-# SPEF, and one SRAM clock pin unconnected in the ECO top's netlist. The
-# clock figures are kept whatever the verdicts, for the clock report.
-mask_flat = FLAT_TOP_NETLIST=$(mask_netlist) FLAT_TOP_SPEF=$(mask_spef) FLAT_SRAM_LIB=$(correlator_sram_lib) \
-	FLAT_MATCHER_NETLIST=$(matcher_build)/6_final.v
+# SPEFs, one SRAM clock pin unconnected in the ECO top's netlist, and the ECO
+# top's SPEFs swapped between the corners or missing at ff. The clock figures
+# are kept whatever the verdicts, for the clock report.
+mask_spefs = $(mask_spef_prefix)_ss.spef $(mask_spef_prefix)_ff.spef
+mask_flat = FLAT_TOP_NETLIST=$(mask_netlist) FLAT_TOP_SPEF_PREFIX=$(mask_spef_prefix) FLAT_SRAM_LIB=$(correlator_sram_lib) \
+	FLAT_MATCHER_NETLIST=$(matcher_build)/6_final.v FLAT_MATCHER_SPEF_PREFIX=$(matcher_build)/6_final
 mask_flat_clock = $(mask_flat_out)/clock_ss.txt
 
 flat-timing-mask:
-	@$(call mask_require,$(mask_netlist) $(mask_spef) $(correlator_sram_lib) $(matcher_build)/6_final.v \
-		$(matcher_build)/6_final.spef)
-	$(mask_flat) FLAT_MATCHER_SPEF=$(matcher_build)/6_final.spef FLAT_OUT=$(mask_flat_out) scripts/flat_timing.sh || true
-	@test -f $(mask_flat_clock) || { echo "$@: $(mask_flat_clock) was not written, see $(mask_flat_out)/ss.log"; exit 1; }
+	@$(call mask_require,$(mask_netlist) $(mask_spefs) $(correlator_sram_lib) $(matcher_build)/6_final.v \
+		$(matcher_build)/6_final_ss.spef $(matcher_build)/6_final_ff.spef)
+	$(mask_flat) FLAT_OUT=$(mask_flat_out) scripts/flat_timing.sh || true
+	@test -f $(mask_flat_clock) || { echo "$@: $(mask_flat_clock) was not written, see $(mask_flat_out)/summary.txt"; exit 1; }
 	@mkdir -p $(mask_flat_out)/cases
-	tests/cases/flat_timing_input_load.sh $(matcher_build)/6_final.spef $(mask_flat_out)/cases/input_load.spef
-	@if $(mask_flat) FLAT_MATCHER_SPEF=$(mask_flat_out)/cases/input_load.spef FLAT_OUT=$(mask_flat_out)/cases/input_load \
-			scripts/flat_timing.sh > $(mask_flat_out)/cases/input_load.log 2>&1; then \
-		echo "flat-timing-mask: the bad case input_load passed"; exit 1; \
-	fi
-	@grep -q '^FAIL budget u_matcher. input max' $(mask_flat_out)/cases/input_load.log || \
-		{ echo "flat-timing-mask: the bad case failed without the input budget"; exit 1; }
-	@grep '^FAIL budget' $(mask_flat_out)/cases/input_load.log | sed 's/^/case input_load: /'
-	$(call flat_sram_clock_case,$(mask_netlist),$(mask_flat_out)/cases,$(mask_flat) FLAT_MATCHER_SPEF=$(matcher_build)/6_final.spef)
+	$(call flat_input_load_case,$(mask_flat_out)/cases,$(mask_flat))
+	$(call flat_sram_clock_case,$(mask_netlist),$(mask_flat_out)/cases,$(mask_flat))
+	$(call flat_spef_corner_cases,$(mask_spef_prefix),$(mask_flat_out)/cases,$(mask_flat))
 	@tail -n 1 $(mask_flat_out)/summary.txt | grep -q '^PASS flat timing'
 
 # Clock report
@@ -116,7 +112,7 @@ flat-timing-mask:
 # newer than the netlist and SPEF it timed.
 clock-report-mask:
 	@$(call mask_require,$(mask_db) $(correlator_sram_lib) $(correlator_matcher_views)/matcher_ss.lib $(mask_flat_clock))
-	@for file in $(mask_netlist) $(mask_spef); do \
+	@for file in $(mask_netlist) $(mask_spefs); do \
 		[ $(mask_flat_clock) -nt $$file ] || { echo "$@: $(mask_flat_clock) is older than $$file, run make flat-timing-mask"; exit 1; }; \
 	done
 	@mkdir -p $(mask_clock_out)

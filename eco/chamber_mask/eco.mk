@@ -83,7 +83,8 @@ $(mask_build)/6_final.odb: $(mask_stamps)/eco
 	BUILD_DIR=$(correlator_build) MATCHER_VIEWS=$(correlator_matcher_views) ECO_BUILD=$(mask_build) \
 		openroad -threads $(correlator_threads) -no_init -exit -log $(mask_logs)/6_eco.log $(mask_dir)/eco.tcl
 
-$(mask_build)/6_final.def $(mask_build)/6_final.v $(mask_build)/6_final_pg.v $(mask_build)/6_final.spef: \
+$(mask_build)/6_final.def $(mask_build)/6_final.v $(mask_build)/6_final_pg.v $(mask_build)/6_final_ss.spef \
+		$(mask_build)/6_final_ff.spef: \
 	$(mask_build)/6_final.odb
 
 # GDS, streamed as for release 1.0

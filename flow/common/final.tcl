@@ -33,12 +33,15 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 # Timing with extracted parasitics
-# The kit's rules give one nominal extraction, which both corners read.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner ss $build/6_final.spef
-read_spef -corner ff $build/6_final.spef
+# ss takes the kit's maximum RC rules and ff its minimum ones, as sign-off does.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 extraction
+foreach {corner model} {ss max ff min} {
+    extract_parasitics -ext_model_file $rules.$model.calibre
+    write_spef $build/6_final_$corner.spef
+}
+read_spef -corner ss $build/6_final_ss.spef
+read_spef -corner ff $build/6_final_ff.spef
 report_stage 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
 

@@ -180,7 +180,8 @@ $(correlator_build)/6_final.odb: $(correlator_stamps)/final
 	@mkdir -p $(correlator_logs) $(correlator_reports)
 	$(correlator_openroad) $(correlator_logs)/6_final.log flow/correlator/final.tcl
 
-$(correlator_build)/6_final.def $(correlator_build)/6_final.v $(correlator_build)/6_final.spef: \
+$(correlator_build)/6_final.def $(correlator_build)/6_final.v $(correlator_build)/6_final_ss.spef \
+		$(correlator_build)/6_final_ff.spef: \
 	$(correlator_build)/6_final.odb
 
 # GDS
@@ -234,9 +235,9 @@ correlator_matcher_range := $(dir $(correlator_matcher_views))clock_range_ss.txt
 correlator_tree_skew = TREE_DB=$(1) SRAM_LIB=$(correlator_sram_lib) MATCHER_VIEWS=$(correlator_matcher_views) \
 	MATCHER_CLOCK_RANGE=$(correlator_matcher_range) openroad -threads $(correlator_threads) -no_init -exit scripts/tree_skew.tcl
 
-$(correlator_matcher_range): $(dir $(correlator_matcher_views))6_final.odb $(dir $(correlator_matcher_views))6_final.spef \
+$(correlator_matcher_range): $(dir $(correlator_matcher_views))6_final.odb $(dir $(correlator_matcher_views))6_final_ss.spef \
 		scripts/matcher_clock_range.tcl
-	MATCHER_DB=$< MATCHER_SPEF=$(dir $(correlator_matcher_views))6_final.spef MATCHER_CLOCK_RANGE=$@ \
+	MATCHER_DB=$< MATCHER_SPEF=$(dir $(correlator_matcher_views))6_final_ss.spef MATCHER_CLOCK_RANGE=$@ \
 		openroad -threads $(correlator_threads) -no_init -exit scripts/matcher_clock_range.tcl
 
 matcher-clock-range: $(correlator_matcher_range)

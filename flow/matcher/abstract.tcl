@@ -17,10 +17,13 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 # from the extracted clock arrivals. It goes through a SPEF file, because
 # the timer sees only part of the wire capacitance straight after
 # extract_parasitics (a clock net of 0.25 pF read as 0.06 pF).
+# Each corner takes its own extraction rules: max at ss, nom at tt and min at ff.
 set routed [expr {[[[ord::get_db_block] findNet clk_bx] getWire] ne "NULL"}]
 if {$routed} {
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    set models {ss max tt nom ff min}
+    define_process_corner -ext_model_index 0 extraction
+    extract_parasitics -ext_model_file $rules.[dict get $models $corner].calibre
     write_spef $build/7_abstract_$corner.spef
     read_spef $build/7_abstract_$corner.spef
 }
