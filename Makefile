@@ -261,20 +261,22 @@ early-matcher: $(matcher_build)/3_place.odb
 -include eco/chamber_mask/eco.mk
 
 # Four-state reset simulation
-# Each bad case removes one reset and must end in a FAIL verdict (status 1),
-# not in a run that could not start (status 2).
-fourstate_cases := matcher:fourstate_window_valid_reset correlator:fourstate_map_valid_reset
+# The correlator runs in both reset orders. Each bad case removes one reset,
+# or the ring node's drop of a stale request, and must end in a FAIL verdict
+# (status 1), not in a run that could not start (status 2).
+fourstate_cases := matcher:fourstate_window_valid_reset:together correlator:fourstate_map_valid_reset:together \
+	correlator:fourstate_ring_request_kept:rst_n-first
 
 .PHONY: fourstate fourstate-netlist
 
 fourstate:
 	scripts/fourstate.sh matcher
 	scripts/fourstate.sh correlator
+	scripts/fourstate.sh --reset-order rst_n-first --out build/fourstate/correlator_rst_n_first correlator
 	@mkdir -p build/fourstate
 	@for case in $(fourstate_cases); do \
-		level=$${case%%:*}; \
-		name=$${case#*:}; \
-		scripts/fourstate.sh --patch tests/cases/$$name.patch --out build/fourstate/$$name $$level \
+		IFS=: read -r level name order <<< "$$case"; \
+		scripts/fourstate.sh --patch tests/cases/$$name.patch --reset-order $$order --out build/fourstate/$$name $$level \
 			> build/fourstate/$$name.log 2>&1; \
 		status=$$?; \
 		if [ $$status -ne 1 ]; then \

@@ -70,7 +70,7 @@
       "+test=ring",
       "+test=test_mode",
       "+test=mask",
-      "+test=mask_reset",
+      "+test=mask_reset +verilator+rand+reset+2 +verilator+seed+34",
       "+test=mask_workload"
     ]
   },

@@ -461,16 +461,20 @@ package correlator_model_pkg;
             end
             case (source.kind)
                 BYTE_IDLE: idle_ok = 1;
-                BYTE_RESET: begin
-                    idle_ok = 1;
-                    raw_ok = 1;
-                end
+                BYTE_RESET: idle_ok = 1;
                 BYTE_LOOSE: begin
-                    idle_ok = 1;
-                    raw_ok = 1;
-                    if (source.index == 0) begin
+                    // A run that began in ring_rst_n, and bytes after the
+                    // eighth, are forwarded as they came.
+                    if (source.index == 8) begin
                         exact_ok = 1;
-                        exact = {1'b1, source.hop == 8'd0 ? 8'd0 : source.hop - 8'd1};
+                        exact = raw;
+                    end else begin
+                        idle_ok = 1;
+                        raw_ok = 1;
+                        if (source.index == 0) begin
+                            exact_ok = 1;
+                            exact = {1'b1, source.hop == 8'd0 ? 8'd0 : source.hop - 8'd1};
+                        end
                     end
                 end
                 BYTE_FRAME: begin

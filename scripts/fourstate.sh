@@ -13,6 +13,9 @@ usage: scripts/fourstate.sh [options] matcher|correlator
   --unit-delay            give the cells a unit delay (for a netlist with a clock tree)
   --stitched              the netlist's scan chains are stitched, so scan_out is
                           left out of the check on data bits
+  --reset-order ORDER     correlator only: together (default), both resets
+                          from power-up, or rst_n-first, ring_rst_n high at
+                          power-up and pulsed about a microsecond after rst_n
   --out DIR               run folder (default build/fourstate/LEVEL)
 Exit status: 0 PASS, 1 FAIL, 2 the simulation could not run.
 EOF
@@ -25,7 +28,9 @@ patch_file=""
 out=""
 label=""
 delay="#0"
+reset_order=together
 defines=()
+plusargs=()
 
 # A run that cannot start or finish fails with status 2, so that a caller
 # expecting a FAIL verdict can tell the two apart.
@@ -40,6 +45,7 @@ while [ $# -gt 0 ]; do
         --matcher-netlist) matcher_netlist=${2:-}; shift 2 || cannot_run "--matcher-netlist needs a file" ;;
         --patch) patch_file=${2:-}; shift 2 || cannot_run "--patch needs a file" ;;
         --out) out=${2:-}; shift 2 || cannot_run "--out needs a folder" ;;
+        --reset-order) reset_order=${2:-}; shift 2 || cannot_run "--reset-order needs an order" ;;
         --unit-delay) delay="#1"; shift ;;
         --stitched) defines+=(-DSCAN_STITCHED); shift ;;
         -h|--help) usage; exit 0 ;;
@@ -51,6 +57,13 @@ done
 case $level in
     matcher|correlator) ;;
     *) usage >&2; cannot_run "the level must be matcher or correlator" ;;
+esac
+case $reset_order in
+    together) ;;
+    rst_n-first)
+        [ "$level" = correlator ] || cannot_run "--reset-order rst_n-first applies to the correlator only"
+        plusargs+=(+rst_n_first) ;;
+    *) cannot_run "the reset order must be together or rst_n-first" ;;
 esac
 out=${out:-build/fourstate/$level}
 
@@ -66,6 +79,7 @@ if [ -n "$netlist" ] && [ "$level" = correlator ]; then
 fi
 [ -z "$patch_file" ] || label="$label, patched by $patch_file"
 [ "$delay" = "#0" ] || label="$label, unit delay"
+[ "$reset_order" = together ] || label="$label, rst_n first"
 
 # Tools and inputs
 for tool in iverilog vvp python3 timeout; do
@@ -131,6 +145,10 @@ for file in "${sources[@]}"; do
     [ -f "$file" ] || cannot_run "missing file $file"
 done
 
+# The RTL bench also watches one signal inside the design, which a
+# netlist does not keep by name.
+[ -n "$netlist" ] || [ "$level" != correlator ] || defines+=(-DRTL_SOURCES)
+
 # Compile and run
 # FUNCTIONAL selects the kit's zero-delay cell models, whose flops and
 # latches start unknown like every reg of the RTL and every SRAM word.
@@ -140,7 +158,7 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=$delay "${defines[@]}" -s "${level}_fo
         "${sources[@]}" > "$out/compile.log" 2>&1 \
     || { grep -v 'constant selects in always_\* processes' "$out/compile.log" | tail -n 20; cannot_run "compile error, see $out/compile.log"; }
 
-timeout 1800 vvp -n "$out/simulation.vvp" > "$out/simulation.log" 2>&1
+timeout 1800 vvp -n "$out/simulation.vvp" "${plusargs[@]}" > "$out/simulation.log" 2>&1
 status=$?
 grep -v '\$finish called' "$out/simulation.log"
 [ "$status" -eq 0 ] || cannot_run "vvp ended with status $status, see $out/simulation.log"

@@ -166,6 +166,8 @@ fourstate-mask:
 	@$(call mask_require,$(mask_rtl_patch) $(mask_synth_netlist) $(mask_netlist) $(matcher_build)/1_synth.v \
 		$(matcher_build)/6_final.v)
 	scripts/fourstate.sh --patch $(mask_rtl_patch) --out $(mask_fourstate_out)/correlator correlator
+	scripts/fourstate.sh --patch $(mask_rtl_patch) --reset-order rst_n-first --out $(mask_fourstate_out)/correlator_rst_n_first \
+		correlator
 	@for name in $(mask_fourstate_cases); do \
 		work=$(mask_fourstate_out)/cases/$$name; \
 		rm -rf $$work && mkdir -p $$work/a $$work/b && cp -r rtl $$work/a/ && cp -r rtl $$work/b/ && \

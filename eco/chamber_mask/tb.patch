@@ -85,7 +85,31 @@
              foreach (histories[index])
                  if (!histories[index].applied && histories[index].boundary_ahead(entry.rst_n, entry.bx0)) begin
                      correlator_model branch;
-@@ -1142,6 +1177,131 @@
+@@ -622,6 +657,9 @@
+     logic [7:0] collect_status [$];
+     logic [31:0] collect_result [$];
+     int ring_frames_checked = 0;
++
++    // ring outputs that a directed case gives by hand, by cycle
++    logic [8:0] ring_expected [int];
+     logic [31:0] result_register = '0;
+ 
+     task automatic check_ring_output(int output_cycle);
+@@ -668,6 +706,13 @@
+ 
+         // outputs of this cycle
+         ring_output[ring_cycle] = {ring_strobe_out, ring_data_out};
++        if (ring_expected.exists(ring_cycle)) begin
++            if ({ring_strobe_out, ring_data_out} !== ring_expected[ring_cycle])
++                fail($sformatf("ring cycle %0d: strobe %b data %h forwarded, expected strobe %b data %h", ring_cycle,
++                               ring_strobe_out, ring_data_out, ring_expected[ring_cycle][8],
++                               ring_expected[ring_cycle][7:0]));
++            ring_expected.delete(ring_cycle);
++        end
+ 
+         // inputs of this cycle
+         if (ring_queue.size() > 0)
+@@ -1142,6 +1187,131 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -217,7 +241,7 @@
      // Runs
  
      task automatic run_workload();
-@@ -1805,7 +1965,7 @@
+@@ -1805,7 +1975,7 @@
              logic [7:0] codes [4];
              logic [15:0] addresses [10];
              codes = '{8'h00, 8'h06, 8'h7f, 8'hff};
@@ -226,7 +250,7 @@
                            16'h8010};
              foreach (codes[index]) begin
                  ring_command(codes[index], DELAY_ADDRESS, 32'h5, status, result);
-@@ -1818,6 +1978,14 @@
+@@ -1818,6 +1988,14 @@
                  ring_command(REGISTER_READ, addresses[index], 32'h0, status, result);
                  expect_status(status, STATUS_ERROR | STATUS_DONE, $sformatf("read of register %h", addresses[index]));
              end
@@ -241,7 +265,7 @@
          end
          check_config(STATUS_ADDRESS, model_register(STATUS_ADDRESS), "status after refused commands");
          end_case();
-@@ -1997,6 +2165,336 @@
+@@ -1997,6 +2175,408 @@
          run_latency_probe();
      endtask
  
@@ -425,6 +449,41 @@
 +        check_counts(4'h4, "after ring_rst_n");
 +        end_case();
 +
++        // A MASK write whose hop byte comes in the last cycle of ring_rst_n.
++        // That byte is dropped, so the other seven leave unchanged as a short
++        // run, two cycles after each arrives, and the next node discards it.
++        begin_case("hop_byte_in_last_ring_rst_n_cycle");
++        for (int hop = 1; hop <= 3; hop++)
++            for (int length = 1; length <= 3; length++) begin
++                logic [7:0] bytes [8];
++                int hop_cycle;
++                bytes = '{8'(hop), REGISTER_WRITE, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h0b};
++                ring_drain();
++                repeat (4)
++                    @(posedge ring_clk);
++                hop_cycle = ring_cycle + ring_queue.size() + length - 1;
++                repeat (length - 1)
++                    ring_push(0, 0, 8'h00);
++                ring_push(0, 1, bytes[0]);
++                for (int index = 1; index < 8; index++)
++                    ring_push(1, 1, bytes[index]);
++                ring_push(1, 0, 8'h00);
++                for (int cycle = hop_cycle - length + 1; cycle <= hop_cycle + 10; cycle++)
++                    if (cycle >= hop_cycle + 3 && cycle <= hop_cycle + 9)
++                        ring_expected[cycle] = {1'b1, bytes[cycle - hop_cycle - 2]};
++                    else
++                        ring_expected[cycle] = 9'h000;
++                ring_drain();
++                while (ring_expected.size() > 0)
++                    @(posedge ring_clk);
++                collect(status, result);
++                expect_status(status, 8'h00, $sformatf("collect after a hop byte %0d in ring_rst_n", hop));
++                check_result(COLLECT, status, result);
++                check_config(MASK_ADDRESS, 32'h4, $sformatf("MASK after a hop byte %0d in the last of %0d ring_rst_n cycles",
++                                                             hop, length));
++            end
++        end_case();
++
 +        // the MASK write in the first ring cycle after ring_rst_n always runs
 +        begin_case("mask_write_around_ring_rst_n");
 +        for (int offset = 0; offset < 6; offset++) begin
@@ -575,10 +634,72 @@
 +        run_latency_probe();
 +    endtask
 +
++    // Registers that rst_n clears, read over the ring before any write
++    task automatic check_cleared(string what);
++        logic [15:0] addresses [6];
++        logic [7:0] status;
++        logic [31:0] value;
++        addresses = '{STATUS_ADDRESS, MASK_ADDRESS, DELAY_ADDRESS, DELAY_ADDRESS + 16'd1, DELAY_ADDRESS + 16'd2,
++                      DELAY_ADDRESS + 16'd3};
++        foreach (addresses[index]) begin
++            ring_command(REGISTER_READ, addresses[index], 32'h0, status, value);
++            expect_status(status, STATUS_DONE, $sformatf("register read %h %s", addresses[index], what));
++            if (value !== 32'h0)
++                fail($sformatf("register %h reads %h %s, expected its rst_n value 0", addresses[index], value, what));
++            filter_read(addresses[index], value);
++        end
++    endtask
++
++    // Power-up with ring_rst_n high. rst_n is low for two cycles and
++    // ring_rst_n for two ring_clk cycles about a microsecond later, with no
++    // frame in between. The run that starts this way is given random
++    // initial values, so the ring node may hold a request from power-up,
++    // which must never run.
++    task automatic power_up();
++        bx_input_t entry;
++        ring_rst_n = 1;
++        entry = '0;
++        bx_queue.push_back(entry);
++        wait_cycles(80);
++        ring_push(0, 0, 8'h00);
++        ring_push(0, 0, 8'h00);
++        ring_drain();
++        repeat (2)
++            @(posedge ring_clk);
++        begin_case("power_up_rst_n_then_ring_rst_n");
++        check_cleared("after power-up");
++        end_case();
++    endtask
++
      // ------------------------------------------------------------------
      // Start-up and run selection
  
-@@ -2025,6 +2523,9 @@
+@@ -2007,13 +2587,17 @@
+         histories.push_back(first_model);
+         void'($value$plusargs("test=%s", test_name));
+ 
+-        // both resets from the first cycle
+-        entry = '0;
+-        repeat (4)
+-            bx_queue.push_back(entry);
+-        repeat (3)
+-            ring_push(0, 0, 8'h00);
+-        wait_cycles(6);
++        // both resets from the first cycle, except in the power-up run
++        if (test_name == "mask_reset")
++            power_up();
++        else begin
++            entry = '0;
++            repeat (4)
++                bx_queue.push_back(entry);
++            repeat (3)
++                ring_push(0, 0, 8'h00);
++            wait_cycles(6);
++        end
+ 
+         case (test_name)
+             "workload": run_workload();
+@@ -2025,6 +2609,9 @@
              "phase": run_phase();
              "ring": run_ring();
              "test_mode": run_test_mode();

@@ -68,24 +68,38 @@ module correlator_fourstate_tb;
 
     // Resets
     // Each is low for exactly two rising edges of its own clock. The checks
-    // start once both have risen.
+    // start once both have risen. With +rst_n_first, ring_rst_n is high
+    // from power-up and is pulsed only RING_RESET_DELAY clk_bx cycles after
+    // rst_n ends. The delay lets the clk_bx side finish its reset-flag round
+    // against a ring node that is still unknown.
+    localparam int RING_RESET_DELAY = 80;
+
     logic checking = 1'b0;
+    logic rst_n_first;
 
     initial begin
         $timeformat(-9, 3, " ns", 0);
-        repeat (2) @(posedge clk_bx);
-        #1;
-        rst_n = 1'b1;
-    end
-
-    initial begin
-        repeat (2) @(posedge ring_clk);
-        #1;
-        ring_rst_n = 1'b1;
-    end
-
-    initial begin
-        wait (rst_n && ring_rst_n);
+        rst_n_first = $test$plusargs("rst_n_first");
+        if (rst_n_first)
+            ring_rst_n = 1'b1;
+        fork
+            begin
+                repeat (2) @(posedge clk_bx);
+                #1;
+                rst_n = 1'b1;
+            end
+            begin
+                if (rst_n_first) begin
+                    wait (rst_n);
+                    repeat (RING_RESET_DELAY) @(posedge clk_bx);
+                    @(negedge ring_clk);
+                    ring_rst_n = 1'b0;
+                end
+                repeat (2) @(posedge ring_clk);
+                #1;
+                ring_rst_n = 1'b1;
+            end
+        join
         checking = 1'b1;
     end
 
@@ -126,6 +140,23 @@ module correlator_fourstate_tb;
                 + (lct2_data[31] === 1'b1) + (lct3_data[31] === 1'b1);
         end
     end
+
+    // Icarus takes an unknown if-condition as false, so in the RTL an
+    // unknown request that the clk_bx side would accept leaves every pin
+    // known, although a netlist would carry the unknown on. The RTL run
+    // therefore also checks the acceptance itself from the end of rst_n on.
+    int accept_unknown = 0;
+
+`ifdef RTL_SOURCES
+    always @(negedge clk_bx) begin
+        if (rst_n && $isunknown(dut.u_ring.u_config_bank.accept)) begin
+            accept_unknown++;
+            if (accept_unknown <= 5)
+                $display("%t: unknown acceptance of a ring request, request %b", $realtime,
+                         dut.u_ring.u_ring_node.request);
+        end
+    end
+`endif
 
     logic [63:0] frame_out;
     int          byte_count = 0;
@@ -272,9 +303,11 @@ module correlator_fourstate_tb;
     // Verdict
     initial begin
         wait (chambers_done && ring_done);
-        $display("fourstate correlator: %0d clk_bx and %0d ring_clk samples, %0d with unknown control outputs, %0d with unknown data bits, %0d valid LCT words",
-                 bx_samples, ring_samples, control_unknown, data_unknown, valid_words);
-        if (control_unknown != 0)
+        $display("fourstate correlator: %0d clk_bx and %0d ring_clk samples, %0d with unknown control outputs, %0d with unknown data bits, %0d valid LCT words, %0d unknown acceptances",
+                 bx_samples, ring_samples, control_unknown, data_unknown, valid_words, accept_unknown);
+        if (accept_unknown != 0)
+            $display("FAIL: a ring request of unknown level reached the clk_bx side after rst_n");
+        else if (control_unknown != 0)
             $display("FAIL: control outputs unknown after reset");
         else if (data_unknown != 0)
             $display("FAIL: only data bits unknown after reset, control outputs known");
