@@ -236,7 +236,7 @@ Cathode c and anode j form a pair when all of these hold:
   low bound above its high bound is empty.
 
 The pair quality is computed from the cathode quality qc (0 to 7), the anode
-quality qa (0 to 3), the accelerator flag and the distance D = |p - C| of the
+quality qa (0 to 3), the accelerator flag and the distance D = ``|p - C|`` of the
 anode's position p from the centre:
 
 * closeness bonus b = 2 for D = 0, 1 for D = 1, 0 otherwise;

@@ -698,3 +698,31 @@ abstract-pins). ECO 1 then runs again on the release 1.2 routed top, which
 becomes its frozen start; its run record gives the leaf, fillers and chain
 order found on that start.
 
+
+Release 1.3: ring node resets and corner extraction
+---------------------------------------------------
+
+Release 1.3 mends two faults of the ring node and one gap in our own
+timing checks, and lays the top out once more with every change in.
+
+The ring node samples ring_rst_n beside its input stage and forwards no
+byte that it took while the reset was asserted, so a hop byte that
+arrives in the last reset cycle no longer runs one node too far. Its
+request is dropped whenever the ring side is blocked, so a request left
+high at power-up is gone before the clk_bx side ends its reset-flag
+round. The RTL change is one register and a few gates in the ring node,
+which is too small to move the floorplan, the budgets or the clock plan.
+
+Each level's final stage extracts ss with the kit's maximum RC rules and
+ff with its minimum rules, as sign-off does, and the flat timing reads the
+file of the corner it times. The matcher's timing views are written the
+same way (nominal rules for the typical view), so the top's tree
+balances to the partition's insertion at ss with maximum RC, and the top
+reads the partition's fast clock-to-output with minimum RC.
+
+Because the RTL of the top changes, the top is built again from
+synthesis rather than by an ECO on the routed release 1.2 top. The
+matcher's RTL and layout do not change, and its database is rebuilt byte
+for byte. The outline, pins, macro places and the H-tree trunk stay as in
+release 1.0, ECO 1 runs unchanged on the new routed top, and its start,
+leaf, fillers and chain order are found again by query.
