@@ -11,6 +11,33 @@ clean-checkout ``make signoff`` of commit f67bcd5 (runs/build_of_record_1_0.rst)
 unless another run is named. The views named here are written by ``make
 handoff`` from that build (README, Hand-off views).
 
+Release 1.3
+-----------
+
+Release 1.3 changes the ring node and how our own timing is extracted
+(plan, Release 1.3). For the chip the boundary stays as in release 1.0:
+outline, pins with their shapes, layers and order, power pins, macro
+places and the H-tree trunk with its taps. The register map is release
+1.1's. Two ring behaviours differ from release 1.2 at the pins. A byte
+that arrives while ring_rst_n is asserted, or in the last cycle before
+it, is not forwarded, so the next node sees at most a short run that it
+discards. A request that the ring side held from power-up is never
+executed after rst_n, whatever order the two resets come in.
+
+The flat timing reports handed over, and the partition views that the
+top reads, are extracted with the kit's maximum RC rules at ss and its
+minimum RC rules at ff, as sign-off reads them. The flat figures of
+earlier releases came from the flow's nominal rules at both corners.
+
+No layout figure of release 1.3 exists yet, because the top's post-route
+stage has not converged (runs/build_9021857.rst), and release 1.3 has no
+hand-off views. The views to take until then are release 1.2's, which
+carry both ring faults above and whose flat timing reports and partition
+views were extracted with the nominal rules. Software can avoid the first
+fault by sending no frame while ring_rst_n is asserted, and the second
+by asserting ring_rst_n at power-up before rst_n is released, or by
+writing MASK after each rst_n.
+
 Release 1.2
 -----------
 

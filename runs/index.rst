@@ -478,3 +478,39 @@ run read.
      - 165,940
      - 288eefe
      - build_288eefe.rst
+   * - ring node bench and four-state tests, before and after the mend (ECO bench, run mask_reset; four-state RTL in both reset orders)
+     - correlator_mask
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0538941
+     - ring_node_resets.rst
+   * - matcher views at the corner extractions against the nominal rules, on release 1.2's matcher database
+     - matcher
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 9021857
+     - extraction_corners.rst
+   * - release 1.3 build, development run and clean-checkout make signoff of 9021857, side by side; matcher SIGNOFF PASS, top post-route round 3 not converging
+     - both
+     - top post-route stage, round 3 of detailed routing at 1 marker
+     - +1.070
+     - 0
+     - +0.086
+     - 0
+     - 1
+     - 7,434 (top, placed)
+     - 140,141 (top, placed)
+     - 9021857
+     - build_9021857.rst

@@ -171,3 +171,143 @@ message, and ``make abstract-pins`` failed its moved clock pin, as it
 must. Not run for the release, as before: chip-level assembly, chip-level
 DRC and LVS with the block placed, timing with the chip's clock
 distribution, and a density check of the hand-off GDS with its fill.
+
+Targets of releases 1.0 and 1.1
+===============================
+
+The targets tables of the earlier releases, as the README gave them while
+each was the latest. Their flat timing figures, like release 1.2's in the README, (setup and hold across both
+levels, partition budgets, tap spread, insertion and skew) and the
+partition views that the top's sign-off read came from the flow's nominal
+extraction at both ss and ff, not from the maximum RC rules at ss and the
+minimum ones at ff that sign-off uses. Sign-off's own figures were
+extracted at the right corners.
+
+Release 1.1
+-----------
+
+Measured on the ECO top in the build of record of release 1.1 (commit
+de35d8e). The ECO's earlier run on release 1.0's build folder gave the same
+database, byte for byte (runs/correlator_mask_eco.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - latency and throughput with MASK at 0
+     - at most 18 cycles, 8 LCTs per BX
+     - 12 cycles, 8.00
+     - ECO sign-off, bench (``+test=workload``)
+   * - throughput with one chamber masked
+     - 6 LCTs per BX
+     - 6.00, 12 cycles
+     - ECO sign-off, bench (``+test=mask_workload``)
+   * - ECO top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 31 checks pass, open: goals. Setup +1.505 ns at ss, hold +0.055 ns at ff, 84.84 mW, equivalence with the patched RTL, frozen placement, pins and clock tree
+     - ECO sign-off, runs/signoff.csv
+   * - size of the change
+     - cells added and nets routed again, each at most twice the plan's 60 and 100
+     - 39 cells added (plus 13 antenna diodes, no filler counted); 731 nets routed again, **missed**
+     - ECO sign-off, frozen
+   * - setup and hold, flat across both levels, ss and ff
+     - met in all four partition contexts
+     - met: worst setup +1.537 ns at ss, worst hold +0.044 ns at ff (top only)
+     - make flat-timing-mask
+   * - H-tree taps, insertion, skew over the registers, flat, ss
+     - 100 ps, 6.0 ns, 0.7 ns
+     - 32.1 ps, 3.560 ns, 0.476 ns over 8,526 registers
+     - make flat-timing-mask
+   * - clock skew with the SRAM clock pins, ss
+     - at most 0.7 ns
+     - 0.910 ns, **missed** (as release 1.0)
+     - make clock-report-mask
+   * - scan chains
+     - every flop on a chain, order as planned
+     - 8 chains shift; chain 4 at 709 flops with the MASK flops after map_valid[1]
+     - make scan-shift-mask
+   * - hold buffers, IR sum, floorplan rules, four-state
+     - under 8%, 3% per rail, rules met, no unknown output
+     - 0.16%; 0.261% and 0.251%; met; met on the patched RTL and both netlists
+     - make hold-buffers-mask ir-sum-mask check-floorplan-mask fourstate-mask
+
+Release 1.0
+-----------
+
+All measured figures are from the build of record (commit f67bcd5). The
+two bench figures come from sign-off's bench check in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - latency, cathode to second LCT word
+     - at most 18 cycles
+     - 12 cycles
+     - correlator sign-off, bench (``correlator_tb +test=workload``)
+   * - throughput
+     - 8 LCTs per BX
+     - 8.00
+     - correlator sign-off, bench (``correlator_tb +test=workload``)
+   * - setup and hold, flat across both levels, extracted, ss and ff, 5% OCV
+     - met in all four partition contexts
+     - met: worst setup +1.528 ns at ss (top only), worst hold +0.038 ns at ff (top only), +0.050 ns inside the partitions
+     - scripts/flat_timing.sh
+   * - partition budgets in all four contexts
+     - input 7.0 ns max, -0.1 ns min; output 8.0 ns, hold 0.15 ns (plan, Partition budgets)
+     - met: input min at least +0.011 ns at ff (u_matcher1), input max at most 6.505 ns, output at most 7.379 ns, output hold at most -0.149 ns
+     - scripts/flat_timing.sh
+   * - H-tree tap arrivals at ss
+     - within 100 ps
+     - 32.1 ps flat (1.935 to 1.967 ns)
+     - scripts/flat_timing.sh
+   * - clock insertion delay, flat, ss
+     - at most 6.0 ns
+     - 3.560 ns, latest of 8,522 registers (mean 3.419 ns)
+     - scripts/flat_timing.sh
+   * - clock skew, flat, ss
+     - at most 0.7 ns
+     - 0.482 ns
+     - scripts/flat_timing.sh
+   * - LCT outputs timed from the clk_bx pin, port register insertion
+     - plan: setup met, insertion at most 4.5 ns
+     - +1.153 ns; 4.070 ns mean, 4.413 ns late
+     - scripts/flat_timing.sh
+   * - top sign-off (partitions by their views)
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks; setup +1.501 ns at ss, hold +0.053 ns at ff; worst slew 0.520 ns (limit 0.75); port skew 0.237 ns
+     - correlator sign-off, runs/signoff.csv
+   * - matcher sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks; setup +1.541 ns at ss, hold +0.050 ns at ff
+     - matcher sign-off, runs/signoff.csv
+   * - release bars
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS at both levels
+     - runs/release.rst
+   * - outlines
+     - matcher 215,000 to 215,200 um2, die 3,036,000 to 3,037,200 um2
+     - 215,096 um2 and 3,036,572 um2, judged as goals by both sign-off runs
+     - both sign-off runs
+   * - hold buffers per level
+     - under 8% of cell area
+     - matcher 1.23% (129 cells), top 0.16% (26 cells)
+     - scripts/hold_buffer_area.tcl
+   * - static IR drop, both levels summed
+     - at most 3% per rail (2% top, 1% partition)
+     - 0.261% power, 0.251% ground (top 0.252% and 0.243%, matcher 0.008% each); estimates, as the SRAMs' power is
+     - scripts/ir_sum.py on both sign-off runs
+   * - matcher utilization
+     - 48%
+     - 48.0% at the floorplan, 53.0% routed (cells, taps and repair)
+     - matcher placement and sign-off
+   * - size
+     - about 69,000 cells as placed: partition about 15,000, top about 9,000
+     - 41,106 over all levels: partition 10,388 placed cells, top 11,471 placed cells with 3,714 antenna diodes and the repair and ECO buffers
+     - both sign-off runs, ``make diode-classes``
