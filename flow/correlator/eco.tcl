@@ -192,7 +192,13 @@ proc snapshot {} {
 # Route the edits
 # The cells that the round left as they were are locked while the new and
 # resized ones are legalised, so that only those move.
-proc route_edits {round} {
+# Detailed routing is capped at route_iterations. On the top of 9021857 one
+# round's last met1 short stayed from iteration 35 to past 55, over two
+# hours, while the first two rounds were clean by iterations 13 and 19. The
+# nets under the markers that a capped round leaves lose their wires in the
+# next round and are routed afresh.
+set route_iterations 24
+proc route_edits {round carried} {
     global block reports before_insts before_nets
     set locked {}
     foreach inst [$block getInsts] {
@@ -228,15 +234,55 @@ proc route_edits {round} {
             dict set changed $name $net
         }
     }
+    dict for {name net} $carried {
+        dict set changed $name $net
+    }
     foreach net [dict values $changed] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "ECO round $round: [dict size $changed] nets routed again"
+    puts "ECO round $round: [dict size $changed] nets routed again, [dict size $carried] of them under markers"
     global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_$round.rpt
     set ::last_drc_report $reports/5_3_eco_drc_$round.rpt
-    detailed_route -output_drc $::last_drc_report -verbose 1
+    detailed_route -output_drc $::last_drc_report -droute_end_iter $::route_iterations -verbose 1
+}
+
+# Signal nets named by the markers of a router report
+# A marker between cells or power shapes alone carries nothing and is only
+# counted. A line that does not parse, or a net name that the database does
+# not hold, stops the stage.
+proc marker_nets {file} {
+    global block
+    set nets {}
+    set bare 0
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set found 0
+            foreach {whole name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net eq "NULL"} {
+                    utl::error FLW 44 "marker net $name of $file is not in the design"
+                }
+                if {![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                    set found 1
+                }
+            }
+            if {!$found} {
+                incr bare
+            }
+        } elseif {![regexp {^(violation type: .*|\s*comment:.*|\s*bbox = .*|\s*)$} $line]} {
+            utl::error FLW 45 "unread line in $file: $line"
+        }
+    }
+    close $handle
+    puts "$file: [dict size $nets] signal nets under markers, $bare markers without one"
+    return $nets
 }
 
 # Pins over the slew and load limits, with their iterms
@@ -498,11 +544,12 @@ extract_corners
 report_stage 5_3_eco_before
 scan_wire_delays
 for {set round 1} {$round <= 6} {incr round} {
+    set carried [marker_nets $last_drc_report]
     set antennas [antenna_violations $round]
     set hold [tcl::mathfunc::min {*}[lmap corner {ss ff} {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
     set output_violators [limit_violators 0.6]
     set slow_nets [slow_nets [limit_violators 0.675]]
-    if {![llength $antennas] && $hold >= $hold_floor && ![dict size $slow_nets]} {
+    if {![dict size $carried] && ![llength $antennas] && $hold >= $hold_floor && ![dict size $slow_nets]} {
         set outputs 0
         dict for {pin violation} $output_violators {
             set driver [driver_of [[lindex $violation 1] getNet]]
@@ -524,7 +571,7 @@ for {set round 1} {$round <= 6} {incr round} {
         dict incr edits "hold buffers" [expr {[llength [$block getInsts]] - $cells_before}]
     }
     fix_antennas $antennas
-    route_edits $round
+    route_edits $round $carried
     extract_corners
     report_stage 5_3_eco_round_$round
     scan_wire_delays
