@@ -397,7 +397,9 @@ Resets and what software does after them
 Both resets are synchronous and active low, ``rst_n`` on clk_bx and
 ``ring_rst_n`` on ring_clk. Either may be asserted alone, at any time, for
 one cycle or more, and the block needs no order between them. Each must see
-its own clock running while it is asserted. What each clears is listed in
+its own clock running while it is asserted. A gate-level simulation that
+starts from unknown values needs both resets low together at one rising
+edge of ``ring_clk`` (interface specification, Unknown values). What each clears is listed in
 the interface specification (Resets).
 
 After ``rst_n`` the block is empty and not aligned. Chamber words are

@@ -590,7 +590,11 @@ Unknown values
 
 After ``rst_n`` has been held low for 2 cycles and ``ring_rst_n`` for 2
 ``ring_clk`` cycles, with both clocks running, no output is unknown, even
-when every register and SRAM word started unknown.
+when every register and SRAM word started unknown. In a gate-level
+simulation this needs both resets low together at one rising edge of
+``ring_clk``. Otherwise the reset handshake keeps unknown values from the
+side that was not yet reset, although two-valued logic settles in either
+order.
 
 Partition ports
 ---------------

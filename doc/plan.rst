@@ -207,7 +207,7 @@ deselected.
 Register ring
 -------------
 
-The ring node runs on ring_clk and forwards every byte with a fixed delay of
+The ring node runs on ring_clk and forwards bytes with a fixed delay of
 two cycles, so a chain of 135 chips needs no address pins. A command is
 carried into clk_bx by a four-phase request and acknowledge through two-flop
 synchronisers, with command, address and data held stable on the ring side
