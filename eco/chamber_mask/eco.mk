@@ -66,7 +66,7 @@ $(mask_build)/1_synth.v: $(mask_stamps)/synth
 # run at ss.
 ECO_SKEW_FILE ?= $(correlator_flat_clock)
 export ECO_SKEW_FILE
-mask_eco_inputs := $(correlator_build)/6_final.odb $(mask_dir)/eco.tcl $(mask_dir)/skew_window.tcl \
+mask_eco_inputs := $(correlator_build)/6_final.odb $(mask_dir)/eco.tcl flow/common/held_routing.tcl $(mask_dir)/skew_window.tcl \
 	$(mask_dir)/liberty_tables.py $(mask_dir)/plan_estimate.tcl tests/cases/eco_plan_estimate.tcl \
 	tests/cases/eco_liberty_bad.lib $(correlator_sdc) \
 	flow/correlator/extract.tcl flow/correlator/libraries.tcl $(correlator_sram_lib) $(correlator_matcher_libs) \

@@ -5,6 +5,7 @@ read_db $build/5_route.odb
 source flow/correlator/libraries.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 source flow/common/report_stage.tcl
+source flow/common/held_routing.tcl
 set ::clock_tree_built 1
 read_sdc flow/correlator/correlator.sdc
 set_propagated_clock [all_clocks]
@@ -192,11 +193,16 @@ proc snapshot {} {
 # Route the edits
 # The cells that the round left as they were are locked while the new and
 # resized ones are legalised, so that only those move.
-# Detailed routing is capped at route_iterations. On the top of 9021857 one
-# round's last met1 short stayed from iteration 35 to past 55, over two
-# hours, while the first two rounds were clean by iterations 13 and 19. The
-# nets under the markers that a capped round leaves lose their wires in the
-# next round and are routed afresh.
+# The nets that lost their wires are routed with every other net held, as
+# the chamber mask ECO routes its own, since a plain detailed route routes
+# the whole die again. On the top of 9021857 plain routes after 30, 15 and
+# 6 edited nets left 15, 6 and 6 other nets over the antenna ratio, and the
+# third held one met1 short from iteration 35 to past 55, over two hours.
+# The markers that a held pass leaves are routed again with their nets,
+# then with the cells round them, and only then does a plain detailed route
+# clear them by local rip-up. Every route is capped at route_iterations,
+# and the nets under markers that a round leaves lose their wires in the
+# next round.
 set route_iterations 24
 proc route_edits {round carried} {
     global block reports before_insts before_nets
@@ -243,9 +249,60 @@ proc route_edits {round carried} {
         }
     }
     puts "ECO round $round: [dict size $changed] nets routed again, [dict size $carried] of them under markers"
-    global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_$round.rpt
-    set ::last_drc_report $reports/5_3_eco_drc_$round.rpt
-    detailed_route -output_drc $::last_drc_report -droute_end_iter $::route_iterations -verbose 1
+    set markers [held_pass $changed $round]
+
+    # Both nets of each marker that the held pass leaves, mostly a new net
+    # and a held one beside a new cell's pin, lose their wires and are
+    # routed once more, everything else held. From the second attempt on,
+    # so do the nets of every cell within 3 um of a marker.
+    for {set attempt 1} {$markers && $attempt <= 4} {incr attempt} {
+        set marked [marker_nets $::last_drc_report]
+        if {$attempt > 1} {
+            set marked [dict merge $marked [marker_surroundings $::last_drc_report 3.0]]
+        }
+        foreach net [dict values $marked] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        set markers [held_pass $marked ${round}_markers$attempt]
+    }
+    if {$markers} {
+        set ::last_drc_report $reports/5_3_eco_drc_${round}_cleanup.rpt
+        detailed_route -output_drc $::last_drc_report -droute_end_iter $::route_iterations -verbose 1
+        puts "ECO round $round: cleanup pass, [drt::detailed_route_num_drvs] router markers"
+    }
+}
+
+# Pin access is found before the nets are held, as the router's update of
+# access points stops on special nets. The nets are routed globally once
+# the others are held, as in the chamber mask ECO. An incremental global
+# route, used here before, also destroyed the wires of nets that it routed
+# again round the edits (111 in the first round on the top of 9021857).
+proc held_pass {nets label} {
+    global reports
+    pin_access
+    set held [hold_nets $nets]
+    global_route -allow_congestion -congestion_report_file $reports/5_3_eco_congestion_$label.rpt
+    set ::last_drc_report $reports/5_3_eco_drc_$label.rpt
+    detailed_route -no_pin_access -output_drc $::last_drc_report -droute_end_iter $::route_iterations -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+    release_nets
+    puts "ECO round $label: held pass on [dict size $nets] nets, $held held, $markers router markers"
+    return $markers
+}
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+    global block
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+                && [$net getITermCount] + [$net getBTermCount] > 1} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
 }
 
 # Signal nets named by the markers of a router report
@@ -282,6 +339,44 @@ proc marker_nets {file} {
     }
     close $handle
     puts "$file: [dict size $nets] signal nets under markers, $bare markers without one"
+    return $nets
+}
+
+# Signal nets of the cells within a margin (um) of a router report's markers
+proc marker_surroundings {file margin} {
+    global block
+    set boxes {}
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {
+                ord::microns_to_dbu $value
+            }]
+        }
+    }
+    close $handle
+    if {![llength $boxes]} {
+        utl::error FLW 46 "$file has no marker box"
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach marker $boxes {
+            lassign $marker x1 y1 x2 y2
+            if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+    }
     return $nets
 }
 
@@ -544,7 +639,9 @@ extract_corners
 report_stage 5_3_eco_before
 scan_wire_delays
 for {set round 1} {$round <= 6} {incr round} {
-    set carried [marker_nets $last_drc_report]
+    set unrouted [unrouted_nets]
+    puts "ECO round $round: [dict size $unrouted] nets without a wire"
+    set carried [dict merge [marker_nets $last_drc_report] $unrouted]
     set antennas [antenna_violations $round]
     set hold [tcl::mathfunc::min {*}[lmap corner {ss ff} {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
     set output_violators [limit_violators 0.6]
@@ -561,7 +658,6 @@ for {set round 1} {$round <= 6} {incr round} {
             break
         }
     }
-    global_route -start_incremental
     snapshot
     buffer_macro_outputs $output_violators
     split_slow_nets $slow_nets
@@ -591,8 +687,14 @@ report_check_types -max_slew -max_capacitance -violators -scenes ss > $reports/5
 set antenna_count [llength [lsort -unique [lmap violation [antenna_violations final] {lindex $violation 0}]]]
 report_stage 5_3_eco
 set markers [llength [regexp -all -inline -line {^violation type} [read [open $last_drc_report]]]]
+set unrouted [dict size [unrouted_nets]]
 set summary [open $reports/5_3_eco_summary.rpt a]
 puts $summary "$antenna_count nets over the antenna ratio"
 puts $summary "$markers router markers"
+puts $summary "$unrouted signal nets without a wire"
 close $summary
+if {$unrouted} {
+    write_db $build/5_3_eco_open.odb
+    utl::error FLW 47 "post-route: $unrouted signal nets without a wire"
+}
 write_db $build/5_3_eco.odb
