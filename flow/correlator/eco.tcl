@@ -193,16 +193,12 @@ proc snapshot {} {
 # Route the edits
 # The cells that the round left as they were are locked while the new and
 # resized ones are legalised, so that only those move.
-# The nets that lost their wires are routed with every other net held, as
-# the chamber mask ECO routes its own, since a plain detailed route routes
-# the whole die again. On the top of 9021857 plain routes after 30, 15 and
-# 6 edited nets left 15, 6 and 6 other nets over the antenna ratio, and the
-# third held one met1 short from iteration 35 to past 55, over two hours.
-# The markers that a held pass leaves are routed again with their nets,
-# then with the cells round them, and only then does a plain detailed route
-# clear them by local rip-up. Every route is capped at route_iterations,
-# and the nets under markers that a round leaves lose their wires in the
-# next round.
+# The nets that lost their wires get guides from a global route with every
+# other net held, so the rest keep theirs. The stage opens no incremental
+# global route, whose end destroyed the wires of 111 nets round one round's
+# edits. Every detailed route is capped at route_iterations: an uncapped
+# one held a last met1 short for over two hours. The nets under markers, or
+# without a wire, that a round leaves lose their wires in the next round.
 set route_iterations 24
 proc route_edits {round carried} {
     global block reports before_insts before_nets
@@ -249,6 +245,29 @@ proc route_edits {round carried} {
         }
     }
     puts "ECO round $round: [dict size $changed] nets routed again, [dict size $carried] of them under markers"
+
+    # A round that adds buffers takes a plain detailed route, which can move
+    # their neighbours: in the spine stations a held pass left 19 markers
+    # beside the slow-net buffers, and each further attempt left as many and
+    # new nets over the antenna ratio. A round of diodes alone is routed
+    # with every other net held, since a diode beside its gate needs only
+    # its own net.
+    set buffers 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before_insts [$inst getName]] && [[$inst getMaster] getName] ne $::diode_cell} {
+            incr buffers
+        }
+    }
+    # The other nets are held only while the edited ones get their guides.
+    if {$buffers} {
+        hold_nets $changed
+        global_route -allow_congestion -congestion_report_file $reports/5_3_eco_congestion_$round.rpt
+        release_nets
+        set ::last_drc_report $reports/5_3_eco_drc_$round.rpt
+        detailed_route -output_drc $::last_drc_report -droute_end_iter $::route_iterations -verbose 1
+        puts "ECO round $round: plain route for $buffers new buffers, [drt::detailed_route_num_drvs] router markers"
+        return
+    }
     set markers [held_pass $changed $round]
 
     # Both nets of each marker that the held pass leaves, mostly a new net
@@ -276,9 +295,7 @@ proc route_edits {round carried} {
 
 # Pin access is found before the nets are held, as the router's update of
 # access points stops on special nets. The nets are routed globally once
-# the others are held, as in the chamber mask ECO. An incremental global
-# route, used here before, also destroyed the wires of nets that it routed
-# again round the edits (111 in the first round on the top of 9021857).
+# the others are held, as in the chamber mask ECO.
 proc held_pass {nets label} {
     global reports
     pin_access
