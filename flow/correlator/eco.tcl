@@ -1,4 +1,4 @@
-# Correlator post-route stage: what routing leaves to mend, without a clock edit
+# Correlator post-route stage: what routing leaves to mend, with no clock cell added or moved
 
 set build $::env(BUILD_DIR)
 read_db $build/5_route.odb
@@ -258,14 +258,22 @@ proc route_edits {round carried} {
             incr buffers
         }
     }
-    # The other nets are held only while the edited ones get their guides.
-    if {$buffers} {
+    # The other nets are held only while the edited ones get their guides,
+    # and the raised clock nets get theirs first, alone, from met3 up.
+    if {[dict size $::raised_clocks]} {
+        hold_nets $::raised_clocks
+        set_routing_layers -signal met3-met5 -clock met3-met5
+        global_route -allow_congestion -congestion_report_file $reports/5_3_eco_congestion_${round}_clocks.rpt
+        set_routing_layers -signal met1-met5 -clock met3-met5
+        release_nets
+    }
+    if {$buffers || [dict size $::raised_clocks]} {
         hold_nets $changed
         global_route -allow_congestion -congestion_report_file $reports/5_3_eco_congestion_$round.rpt
         release_nets
         set ::last_drc_report $reports/5_3_eco_drc_$round.rpt
         detailed_route -output_drc $::last_drc_report -droute_end_iter $::route_iterations -verbose 1
-        puts "ECO round $round: plain route for $buffers new buffers, [drt::detailed_route_num_drvs] router markers"
+        puts "ECO round $round: plain route for $buffers new buffers and [dict size $::raised_clocks] raised clock nets, [drt::detailed_route_num_drvs] router markers"
         return
     }
     set markers [held_pass $changed $round]
@@ -641,6 +649,37 @@ proc buffer_macro_outputs {violators} {
     }
 }
 
+# Clock leaves on the low layers
+# The route stage gives most leaf clock nets guides on met1 and met2, and on
+# the top of 441a647 one leaf, clknet_3_6_0_clk_bx_branch_input_clock, ran
+# 922 um there to a sink 450 um from the rest and gave 218 ps of clock slew
+# at tt against the 150 ps limit. A clock net with more than low_clock_reach
+# um of met1 and met2 wire loses its wires in the first round and is routed
+# again on guides from met3 to met5, which have about a fifth of the
+# resistance a micron.
+set low_clock_reach 400.0
+proc low_clock_nets {} {
+    global block low_clock_reach
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set low 0
+        foreach shape [net_shapes $net] {
+            lassign $shape layer x1 y1 x2 y2
+            if {$layer in {met1 met2}} {
+                set low [expr {$low + max($x2 - $x1, $y2 - $y1) - min($x2 - $x1, $y2 - $y1)}]
+            }
+        }
+        if {[microns $low] > $low_clock_reach} {
+            puts [format "clock net %s: %.0f um on met1 and met2, routed again from met3" [$net getName] [microns $low]]
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+
 # Rounds
 # What routing leaves is mended in rounds on the extracted result of the
 # round before: slow signal nets, macro outputs, hold and antennas. No clock
@@ -655,6 +694,7 @@ set last_drc_report $reports/5_2_route_drc.rpt
 extract_corners
 report_stage 5_3_eco_before
 scan_wire_delays
+set raised_clocks [low_clock_nets]
 for {set round 1} {$round <= 6} {incr round} {
     set unrouted [unrouted_nets]
     puts "ECO round $round: [dict size $unrouted] nets without a wire"
@@ -663,7 +703,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set hold [tcl::mathfunc::min {*}[lmap corner {ss ff} {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
     set output_violators [limit_violators 0.6]
     set slow_nets [slow_nets [limit_violators 0.675]]
-    if {![dict size $carried] && ![llength $antennas] && $hold >= $hold_floor && ![dict size $slow_nets]} {
+    if {![dict size $raised_clocks] && ![dict size $carried] && ![llength $antennas] && $hold >= $hold_floor && ![dict size $slow_nets]} {
         set outputs 0
         dict for {pin violation} $output_violators {
             set driver [driver_of [[lindex $violation 1] getNet]]
@@ -676,6 +716,10 @@ for {set round 1} {$round <= 6} {incr round} {
         }
     }
     snapshot
+    dict incr edits "clock nets raised" [dict size $raised_clocks]
+    foreach net [dict values $raised_clocks] {
+        odb::dbWire_destroy [$net getWire]
+    }
     buffer_macro_outputs $output_violators
     split_slow_nets $slow_nets
     if {$hold < $hold_floor} {
@@ -685,13 +729,14 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     fix_antennas $antennas
     route_edits $round $carried
+    set raised_clocks {}
     extract_corners
     report_stage 5_3_eco_round_$round
     scan_wire_delays
 }
 set edit_report [open $reports/5_3_eco_edits.rpt w]
 puts $edit_report "edits of the post-route stage, by class"
-foreach class {"slow-net buffers" "macro output buffers" "hold buffers" "antenna diodes" "antenna buffers"} {
+foreach class {"clock nets raised" "slow-net buffers" "macro output buffers" "hold buffers" "antenna diodes" "antenna buffers"} {
     puts $edit_report [format "%-22s %5d" $class [expr {[dict exists $edits $class] ? [dict get $edits $class] : 0}]]
 }
 puts $edit_report "rounds run: [expr {$round - 1}]"
