@@ -29,13 +29,23 @@ top reads, are extracted with the kit's maximum RC rules at ss and its
 minimum RC rules at ff, as sign-off reads them. The flat figures of
 earlier releases came from the flow's nominal rules at both corners.
 
-No layout figure of release 1.3 exists yet, because the top's post-route
-stage has not converged (runs/build_9021857.rst), and release 1.3 has no
-hand-off views. The views to take until then are release 1.2's, which
-carry both ring faults above and whose flat timing reports and partition
-views were extracted with the nominal rules. Software can avoid the first
-fault by sending no frame while ring_rst_n is asserted, and the second
-by asserting ring_rst_n at power-up before rst_n is released, or by
+The top of release 1.3 is laid out and its build of record is the
+clean-checkout ``make signoff`` of commit 1ea8538 (runs/build_1ea8538.rst).
+Release 1.3 is not signed off, because sign-off of the top finds 186.6 ps
+of clock slew at tt, against 150 ps, at the 16 sinks of one clock leaf in
+the ring region (u_lookup1/bank among them). The flat figures of that top
+at the corner extractions are in Power and Clocking below: setup +0.891
+ns at ss and hold +0.105 ns at ff at the top, +1.541 and +0.053 ns inside
+each partition, 0.481 ns of skew over all 8,530 clk_bx sinks, 3.763 ns of
+insertion and 50.9 ps of tap spread. Sign-off gives setup +1.010 ns at ss,
+hold +0.086 ns at ff and 84.61 mW. The chamber mask ECO
+did not complete on the new top (runs/build_1ea8538.rst), so release 1.3
+has no ECO top yet. Release 1.3 has no hand-off
+views, and the views to take until it is signed off are release 1.2's,
+which carry both ring faults above and whose flat timing reports and
+partition views were extracted with the nominal rules. Software can avoid
+the first fault by sending no frame while ring_rst_n is asserted, and the
+second by asserting ring_rst_n at power-up before rst_n is released, or by
 writing MASK after each rst_n.
 
 Release 1.2
@@ -222,7 +232,7 @@ over them. Inside a partition the grid is met1 rails and met4 straps at
 
 The specification's 3% limit on static IR drop is shared between the two
 levels, 2% at the top and 1% inside a partition, since their drops add.
-Sign-off of the top counted each partition with the 9.31 mW of its own
+Sign-off of the release 1.3 top (runs/build_1ea8538.rst) counted each partition with the 9.31 mW of its own
 sign-off run, and each SRAM with what its typical Liberty view and the
 specification's 4.0 mW state, so the top's power and IR figures are
 estimates. Power is at tt on the testbench's workload; the drop is static,
@@ -242,14 +252,14 @@ with the block's supply pins as ideal sources.
      - 0.008%
      - matcher sign-off
    * - ``correlator``, partitions and SRAMs included
-     - 84.84
-     - 0.252%
-     - 0.243%
+     - 84.61
+     - 0.234%
+     - 0.232%
      - correlator sign-off
    * - both levels summed
      -
-     - 0.261% (limit 3%)
-     - 0.251% (limit 3%)
+     - 0.242% (limit 3%)
+     - 0.241% (limit 3%)
      - scripts/ir_sum.py
 
 Clocking
@@ -269,24 +279,19 @@ tap arrival plus the partition's own insertion.
      - ss
      - Specification
    * - tap arrivals at the four partition clock pins
-     - 1.935 to 1.967 ns, 32.1 ps apart
+     - 1.905 to 1.956 ns, 50.9 ps apart
      - within 100 ps
-   * - insertion delay, latest of the 8,522 registers (mean 3.419 ns)
-     - 3.560 ns
+   * - insertion delay, latest of the 8,530 sinks (register mean 3.421 ns)
+     - 3.763 ns
      - at most 6.0 ns
-   * - skew over the registers
-     - 0.482 ns (3.077 to 3.560 ns)
+   * - skew over every sink, the SRAM clock pins included
+     - 0.481 ns (3.281 ns at u_sram3 clk0 to 3.763 ns)
      - at most 0.7 ns
-   * - skew with the SRAM clock pins (scripts/clock_report.tcl, final database)
-     - 0.910 ns (u_sram0 port 1 at 4.347 ns)
-     - at most 0.7 ns, missed
 
-All from scripts/flat_timing.sh on the build of record, but the last,
-which was run on the build of record's final database for release 1.1.
-The SRAM clock pins are not among the registers of the flat timing. The
-repeaters that the 1.0 ECO stage put on the SRAM clock branches make
-u_sram0's port 1 clock 0.59 ns later than the registers' mean; sign-off
-timing through that SRAM is met, and the miss stands open.
+All from scripts/flat_timing.sh on the release 1.3 top in its build of
+record (runs/build_1ea8538.rst), at the corner extractions. Sign-off of
+that top finds 186.6 ps of clock slew at tt on one leaf, against 150 ps,
+which stands open.
 
 The port budgets (next section) count from the mean clock arrival at the
 block's port registers, as sign-off does. The chip's clock distribution
@@ -303,12 +308,12 @@ late derates:
      - ff early / mean / late (ns)
    * - taking the chamber inputs
      - 1,033
-     - 2.060 / 3.368 / 3.677
-     - 0.812 / 1.318 / 1.429
+     - 1.976 / 3.237 / 3.500
+     - 0.752 / 1.217 / 1.328
    * - driving the LCT outputs
      - 128
-     - 3.813 / 4.070 / 4.413
-     - 1.449 / 1.553 / 1.682
+     - 3.806 / 4.070 / 4.354
+     - 1.394 / 1.495 / 1.600
 
 From scripts/flat_timing.tcl (boundary_ss.txt and boundary_ff.txt). A
 deserializer clocked at the ``clk_bx`` pin instead, with its data changing
@@ -458,7 +463,7 @@ open and the SRAMs are deselected.
    * - 7
      - ``scan_in[7]`` / ``scan_out[7]``
      - ring_clk
-     - 116
+     - 117
      - ring node
 
 A full load takes 1,602 shift cycles, 80.1 us at 20 MHz. The scan shift
@@ -475,8 +480,8 @@ timing figure through an SRAM is an estimate. That covers the lookups
 (port 0) and the SRAM arcs of the correlator's own Liberty files. The view
 also limits its address and mask pins to 0.04 ns of slew, which no kit cell
 meets, so its setup and hold there are extrapolated. The block holds those
-pins to the SDC's 0.75 ns instead. ``make sram-pin-slew`` on the build of
-record:
+pins to the SDC's 0.75 ns instead. ``make sram-pin-slew`` on the release
+1.3 top of its build of record:
 
 .. list-table::
    :header-rows: 1
@@ -485,30 +490,30 @@ record:
      - Worst slew at ss (ns)
      - Worst slew at ff (ns)
    * - address, port 0
-     - 0.482 (u_sram3 addr0[6])
-     - 0.208 (u_sram3 addr0[6])
+     - 0.070 (u_sram2 addr0[0])
+     - 0.033 (u_sram2 addr0[0])
    * - address, port 1
-     - 0.520 (u_sram1 addr1[4])
-     - 0.220 (u_sram1 addr1[4])
+     - 0.132 (u_sram1 addr1[0])
+     - 0.058 (u_sram1 addr1[0])
    * - write mask
-     - 0.435 (u_sram0 wmask0[0])
-     - 0.198 (u_sram0 wmask0[0])
+     - 0.003 (u_sram2 wmask0[2])
+     - 0.002 (u_sram2 wmask0[2])
    * - data in
-     - 0.618 (u_sram0 din0[22])
-     - 0.279 (u_sram0 din0[13])
+     - 0.079 (u_sram3 din0[27])
+     - 0.036 (u_sram3 din0[27])
    * - chip select
-     - 0.619 (u_sram1 csb1)
-     - 0.254 (u_sram1 csb1)
+     - 0.070 (u_sram3 csb1)
+     - 0.032 (u_sram2 csb1)
    * - write enable
-     - 0.397 (u_sram2 web0)
-     - 0.160 (u_sram2 web0)
+     - 0.066 (u_sram0 web0)
+     - 0.031 (u_sram0 web0)
    * - clocks
-     - 0.348 (u_sram2 clk1)
-     - 0.154 (u_sram2 clk1)
+     - 0.072 (u_sram3 clk0)
+     - 0.032 (u_sram3 clk0)
 
-The address and mask pins see up to 0.52 ns at ss and 0.22 ns at ff, 13
-and 5.5 times the view's limit, so the macro's setup and hold there lie
-outside its characterised range.
+The address pins see up to 0.132 ns at ss and 0.058 ns at ff, 3.3 and 1.5
+times the view's limit, so the macro's setup and hold there lie outside
+its characterised range.
 
 What was run
 ------------

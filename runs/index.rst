@@ -514,3 +514,63 @@ run read.
      - 140,141 (top, placed)
      - 9021857
      - build_9021857.rst
+   * - top post-route stage, plain detailed route capped at 24 iterations, from the routed top of 9021857
+     - correlator
+     - post-route round 4, stopped: round 3 left 4 markers, round 4 found 14 nets over the antenna ratio
+     - +1.070
+     - 0
+     - +0.086
+     - 0
+     - 4
+     -
+     -
+     - 482dd98
+     - post_route_1_3.rst
+   * - top post-route stage, every round held, incremental global route
+     - correlator
+     - flat timing, failed: 120 signal nets without a wire
+     - +1.251
+     - 0
+     - +0.033
+     - 0
+     - 0
+     -
+     -
+     - 4ec34cb
+     - post_route_1_3.rst
+   * - top post-route stage, every round held, no incremental global route
+     - correlator
+     - post-route round 4, stopped: 16 nets over the antenna ratio, 18 markers
+     -
+     -
+     -
+     - 0
+     - 18
+     -
+     -
+     - 3bf9651
+     - post_route_1_3.rst
+   * - top post-route stage, plain route for rounds that add buffers, development run and clean-checkout make signoff
+     - correlator
+     - sign-off of the top: FAIL on clock slew at tt, 217.82 ps against 150 ps on one leaf
+     - +1.023
+     - 0
+     - +0.083
+     - 0
+     - 0
+     -
+     - 165,060 (top, final)
+     - 441a647
+     - post_route_1_3.rst
+   * - release 1.3 build of record, clean-checkout make signoff; matcher SIGNOFF PASS, flat timing and own checks on the top pass, top sign-off fails on clock slew at tt
+     - both
+     - top sign-off (SIGNOFF FAIL, clocks: 186.6 ps against 150 ps on one leaf)
+     - +1.010
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 9,001 (top, placed); 41,066 all levels
+     - 165,112 (top, final)
+     - 1ea8538
+     - build_1ea8538.rst

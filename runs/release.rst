@@ -172,16 +172,74 @@ must. Not run for the release, as before: chip-level assembly, chip-level
 DRC and LVS with the block placed, timing with the chip's clock
 distribution, and a density check of the hand-off GDS with its fill.
 
-Targets of releases 1.0 and 1.1
-===============================
+Targets of releases 1.0 to 1.2
+==============================
 
 The targets tables of the earlier releases, as the README gave them while
-each was the latest. Their flat timing figures, like release 1.2's in the README, (setup and hold across both
+each was the latest. Their flat timing figures (setup and hold across both
 levels, partition budgets, tap spread, insertion and skew) and the
 partition views that the top's sign-off read came from the flow's nominal
 extraction at both ss and ff, not from the maximum RC rules at ss and the
 minimum ones at ff that sign-off uses. Sign-off's own figures were
 extracted at the right corners.
+
+Targets of release 1.2
+----------------------
+
+Measured on the ECO top, the released top, in the build of record of
+release 1.2 (commit 288eefe, runs/build_288eefe.rst). Each run named is a
+step of that build. The flat figures came from the flow's nominal
+extraction at both corners, not from the maximum RC rules at ss and the
+minimum ones at ff (runs/extraction_corners.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - latency and throughput with MASK at 0; with one chamber masked
+     - at most 18 cycles, 8 LCTs per BX; 6 LCTs per BX
+     - 12 cycles, 8.00; 12 cycles, 6.00
+     - ECO sign-off, bench
+   * - ECO top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 32 checks; setup +1.043 ns at ss, hold +0.035 ns at ff, 84.49 mW (estimate, SRAM power)
+     - ECO sign-off, runs/signoff.csv
+   * - top and matcher sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 32 and 29 checks; top +1.051 / +0.035 ns, matcher +1.541 / +0.050 ns
+     - correlator and matcher sign-off
+   * - release bars
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS for matcher, top and ECO top
+     - runs/release.rst
+   * - size of the change
+     - cells added at most 120, nets routed again at most 200
+     - 63 cells (plus 14 diodes), 190 nets
+     - ECO sign-off, frozen and goals
+   * - setup and hold, flat across both levels, ss and ff
+     - met in all four partition contexts
+     - met: top only +1.050 ns at ss, +0.060 ns at ff; inside each partition +1.700 and +0.050 ns
+     - make flat-timing-mask
+   * - H-tree taps, insertion, skew over every clk_bx sink, flat, ss
+     - 100 ps, 6.0 ns, 0.7 ns
+     - 41.4 ps, 3.661 ns, 0.616 ns over 8,534 sinks (SRAM clock pins included)
+     - make flat-timing-mask, make clock-report-mask
+   * - scan chains
+     - every flop on a chain, order as planned
+     - 8 chains shift; chain 4 at 709 flops with the 4 MASK flops inserted
+     - make scan-shift-mask
+   * - hold buffers, IR sum, floorplan rules, four-state, diodes
+     - under 8%, 3% per rail, rules met, no unknown output, at most 600
+     - 0.27%; 0.2417% and 0.2403% (estimates); met; met; 320
+     - make hold-buffers-mask ir-sum-mask check-floorplan-mask fourstate-mask diode-classes
+   * - size
+     - about 69,000 cells as placed
+     - 41,171 over all levels (sign-off's count), **missed** (Status)
+     - ECO sign-off
+
 
 Release 1.1
 -----------
