@@ -649,6 +649,107 @@ proc buffer_macro_outputs {violators} {
     }
 }
 
+# Clock sinks far from their leaf
+# The tree builder can hang a flop on a leaf whose driver and other sinks
+# stand far away: on the top of 1ea8538 it put u_lookup1/bank by its SRAM
+# on a leaf of 15 flops in the configuration bank, 450 um off, which gave
+# it 186.6 ps of clock slew at tt against 150 ps even with the leaf routed
+# on met3 and met4. A flop more than leaf_reach um from its leaf driver
+# moves to the nearest leaf that is under half as far, of its own tree or,
+# where its tree is not behind a clock gate, of any other tree that is not
+# either and comes from the same clock pin. A tree is the set of leaves
+# that reach one net through the builder's own clkbuf cells.
+set leaf_reach 200.0
+proc tree_root {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# The clock pin behind a tree's root, through buffers only, or "" behind a gate
+proc root_source {net} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_buffer_masters} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc move_far_sinks {} {
+    global block leaf_reach
+    set ::clock_buffer_masters {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master] || [string match *clkdlybuf* $master] || [string match sky130_fd_sc_hd__buf_* $master]} {
+            lappend ::clock_buffer_masters $master
+        }
+    }
+    set ::clock_buffer_masters [lsort -unique $::clock_buffer_masters]
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver [driver_of $net]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks]} {
+            set root [tree_root $net]
+            dict set leaves [$net getName] [list $net [pin_xy $driver] [$root getName] [root_source $root] $sinks]
+        }
+    }
+    set moved 0
+    dict for {name leaf} $leaves {
+        lassign $leaf net origin root source sinks
+        foreach iterm $sinks {
+            lassign [pin_xy $iterm] x y
+            set reach [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+            if {$reach <= $leaf_reach} {
+                continue
+            }
+            set best ""
+            dict for {other candidate} $leaves {
+                lassign $candidate other_net other_origin other_root other_source
+                if {$other eq $name || !($other_root eq $root || ($source ne "" && $other_source eq $source))} {
+                    continue
+                }
+                set distance [expr {abs($x - [lindex $other_origin 0]) + abs($y - [lindex $other_origin 1])}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $other_net]
+                }
+            }
+            if {$best eq "" || [lindex $best 0] >= $reach / 2.0} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [lindex $best 1]
+            incr moved
+            puts [format "clock sink %s/CLK: %.0f um from its leaf %s, moved to %s at %.0f um" \
+                [[$iterm getInst] getName] $reach $name [[lindex $best 1] getName] [lindex $best 0]]
+        }
+    }
+    dict incr ::edits "clock sinks moved" $moved
+    return $moved
+}
+
 # Clock leaves on the low layers
 # The route stage gives most leaf clock nets guides on met1 and met2, and on
 # the top of 441a647 one leaf, clknet_3_6_0_clk_bx_branch_input_clock, ran
@@ -716,6 +817,9 @@ for {set round 1} {$round <= 6} {incr round} {
         }
     }
     snapshot
+    if {$round == 1} {
+        move_far_sinks
+    }
     dict incr edits "clock nets raised" [dict size $raised_clocks]
     foreach net [dict values $raised_clocks] {
         odb::dbWire_destroy [$net getWire]
@@ -736,7 +840,7 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 set edit_report [open $reports/5_3_eco_edits.rpt w]
 puts $edit_report "edits of the post-route stage, by class"
-foreach class {"clock nets raised" "slow-net buffers" "macro output buffers" "hold buffers" "antenna diodes" "antenna buffers"} {
+foreach class {"clock sinks moved" "clock nets raised" "slow-net buffers" "macro output buffers" "hold buffers" "antenna diodes" "antenna buffers"} {
     puts $edit_report [format "%-22s %5d" $class [expr {[dict exists $edits $class] ? [dict get $edits $class] : 0}]]
 }
 puts $edit_report "rounds run: [expr {$round - 1}]"
