@@ -133,5 +133,5 @@ reason = "held by the clk_bx side while its acknowledge is high; the ring side t
 [frozen]
 start = "build/correlator/4_cts.odb"
 keep = ["clock_tree"]
-except = ["u_lookup0/bank*", "u_lookup1/bank*", "u_events/west_event_data?224?*"]
+except = ["u_lookup0/bank*", "u_lookup1/bank*", "u_events/west_event_data*224*"]
 reason = "the tree is built, balanced and locked at the tree stage; the post-route stage moves only these three flops, each over 200 um from its leaf's driver, to the nearest leaf under half as far, and otherwise mends signal nets"
