@@ -30,17 +30,14 @@ minimum RC rules at ff, as sign-off reads them. The flat figures of
 earlier releases came from the flow's nominal rules at both corners.
 
 The top of release 1.3 is laid out and its build of record is the
-clean-checkout ``make signoff`` of commit 1ea8538 (runs/build_1ea8538.rst).
-Release 1.3 is not signed off, because sign-off of the top finds 186.6 ps
-of clock slew at tt, against 150 ps, at the 16 sinks of one clock leaf in
-the ring region (u_lookup1/bank among them). The flat figures of that top
-at the corner extractions are in Power and Clocking below: setup +0.891
-ns at ss and hold +0.105 ns at ff at the top, +1.541 and +0.053 ns inside
-each partition, 0.481 ns of skew over all 8,530 clk_bx sinks, 3.763 ns of
-insertion and 50.9 ps of tap spread. Sign-off gives setup +1.010 ns at ss,
-hold +0.086 ns at ff and 84.61 mW. The chamber mask ECO
-did not complete on the new top (runs/build_1ea8538.rst), so release 1.3
-has no ECO top yet. Release 1.3 has no hand-off
+clean-checkout ``make signoff`` of commit bc32da6 (runs/build_bc32da6.rst).
+Release 1.3 is not signed off, because the chamber mask ECO did not
+complete on the new top, so release 1.3 has no ECO top yet. The flat
+figures of the top at the corner extractions are in Power and Clocking
+below: setup +0.896 ns at ss and hold +0.105 ns at ff at the top, +1.541
+and +0.053 ns inside each partition, 0.495 ns of skew over all 8,530
+clk_bx sinks, 3.762 ns of insertion and 51.6 ps of tap spread. Sign-off of the top passes, with setup +1.024 ns
+at ss, hold +0.084 ns at ff and 84.56 mW. Release 1.3 has no hand-off
 views, and the views to take until it is signed off are release 1.2's,
 which carry both ring faults above and whose flat timing reports and
 partition views were extracted with the nominal rules. Software can avoid
@@ -232,7 +229,7 @@ over them. Inside a partition the grid is met1 rails and met4 straps at
 
 The specification's 3% limit on static IR drop is shared between the two
 levels, 2% at the top and 1% inside a partition, since their drops add.
-Sign-off of the release 1.3 top (runs/build_1ea8538.rst) counted each partition with the 9.31 mW of its own
+Sign-off of the release 1.3 top (runs/build_bc32da6.rst) counted each partition with the 9.31 mW of its own
 sign-off run, and each SRAM with what its typical Liberty view and the
 specification's 4.0 mW state, so the top's power and IR figures are
 estimates. Power is at tt on the testbench's workload; the drop is static,
@@ -279,19 +276,20 @@ tap arrival plus the partition's own insertion.
      - ss
      - Specification
    * - tap arrivals at the four partition clock pins
-     - 1.905 to 1.956 ns, 50.9 ps apart
+     - 1.904 to 1.956 ns, 51.6 ps apart
      - within 100 ps
-   * - insertion delay, latest of the 8,530 sinks (register mean 3.421 ns)
-     - 3.763 ns
+   * - insertion delay, latest of the 8,530 sinks (register mean 3.417 ns)
+     - 3.762 ns
      - at most 6.0 ns
    * - skew over every sink, the SRAM clock pins included
-     - 0.481 ns (3.281 ns at u_sram3 clk0 to 3.763 ns)
+     - 0.495 ns (3.267 ns at u_sram3 clk0 to 3.762 ns)
      - at most 0.7 ns
 
 All from scripts/flat_timing.sh on the release 1.3 top in its build of
-record (runs/build_1ea8538.rst), at the corner extractions. Sign-off of
-that top finds 186.6 ps of clock slew at tt on one leaf, against 150 ps,
-which stands open.
+record (runs/build_bc32da6.rst), at the corner extractions. Three flops
+that the tree stage hung on far leaves are clocked from near leaves
+instead (u_lookup0/bank and u_lookup1/bank from their SRAMs' port 1
+trees), as the post-route stage moves them.
 
 The port budgets (next section) count from the mean clock arrival at the
 block's port registers, as sign-off does. The chip's clock distribution
@@ -308,12 +306,12 @@ late derates:
      - ff early / mean / late (ns)
    * - taking the chamber inputs
      - 1,033
-     - 1.976 / 3.237 / 3.500
-     - 0.752 / 1.217 / 1.328
+     - 1.962 / 3.224 / 3.498
+     - 0.749 / 1.214 / 1.328
    * - driving the LCT outputs
      - 128
-     - 3.806 / 4.070 / 4.354
-     - 1.394 / 1.495 / 1.600
+     - 3.805 / 4.069 / 4.353
+     - 1.393 / 1.495 / 1.600
 
 From scripts/flat_timing.tcl (boundary_ss.txt and boundary_ff.txt). A
 deserializer clocked at the ``clk_bx`` pin instead, with its data changing
@@ -493,7 +491,7 @@ pins to the SDC's 0.75 ns instead. ``make sram-pin-slew`` on the release
      - 0.070 (u_sram2 addr0[0])
      - 0.033 (u_sram2 addr0[0])
    * - address, port 1
-     - 0.132 (u_sram1 addr1[0])
+     - 0.133 (u_sram1 addr1[0])
      - 0.058 (u_sram1 addr1[0])
    * - write mask
      - 0.003 (u_sram2 wmask0[2])
@@ -511,7 +509,7 @@ pins to the SDC's 0.75 ns instead. ``make sram-pin-slew`` on the release
      - 0.072 (u_sram3 clk0)
      - 0.032 (u_sram3 clk0)
 
-The address pins see up to 0.132 ns at ss and 0.058 ns at ff, 3.3 and 1.5
+The address pins see up to 0.133 ns at ss and 0.058 ns at ff, 3.3 and 1.5
 times the view's limit, so the macro's setup and hold there lie outside
 its characterised range.
 

@@ -574,3 +574,15 @@ run read.
      - 165,112 (top, final)
      - 1ea8538
      - build_1ea8538.rst
+   * - release 1.3 build of record, clean-checkout make signoff; matcher and top SIGNOFF PASS, flat timing and own checks on the top pass, chamber mask ECO stops
+     - both
+     - top sign-off (SIGNOFF PASS, 32 checks, from 097f12f); ECO layout not settled in round 3
+     - +1.024
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 8,996 (top, placed); 41,066 all levels
+     - 165,062 (top, final)
+     - bc32da6
+     - build_bc32da6.rst

@@ -83,13 +83,18 @@ Runs
      - as the development run
      - the same figures; flat timing passed; top sign-off failed on clock
        slew at tt, 217.82 ps against 150 ps (below)
-   * - 1ea8538, clean-checkout make signoff (build of record)
+   * - 1ea8538, clean-checkout make signoff
      - as 441a647, with clock nets of over 400 um on met1 and met2 routed
        again from met3 in round 1
      - four rounds, 17 min: rounds 1 to 3 plain (14, 3 and 2 buffers), 0
        markers each, round 4 held on 1 net (a diode), 0 markers; 0 nets
        over the ratio, 0 without a wire; top sign-off failed on clock slew
        at tt, 186.6 ps against 150 ps (runs/build_1ea8538.rst)
+   * - bc32da6, clean-checkout make signoff (build of record)
+     - as 1ea8538, with clock sinks over 200 um from their leaf's driver
+       moved to a near leaf in round 1
+     - two rounds, 8 min, 0 markers, 0 nets over the ratio; top sign-off
+       passed (runs/build_bc32da6.rst)
 
 The stage of 441a647 gives guides only to the edited nets, from a global
 route with every other net held, so the others keep their own guides
@@ -181,18 +186,44 @@ spans the 450 um to that sink::
            fail slew/func/tt_025C_1v80: 186.6 ps (at most 150), u_lookup1/bank$_DFFE_PP_/CLK; 16 of 2231 pins over
 
 The remaining cause is the tree stage's clustering, which put the sink on
-a leaf whose other sinks and driver stand in the configuration bank. Moving
-it to another leaf of its own tree does not help, as no leaf of the input
-tree stands within half that distance. What is left to try is a sink
-move to a leaf of another ungated clk_bx tree near the SRAM, or a clock
-buffer by the sink, each at the tree stage or as a clock edit after
-routing with the frozen check told of it; neither was run.
+a leaf whose other sinks and driver stand in the configuration bank, and
+no leaf of the input tree stands within half that distance of it. Since
+bc32da6 the first round also moves each flop that stands over 200 um from
+its leaf's driver to the nearest leaf under half as far: of its own tree,
+or, for a flop not behind a clock gate, of any ungated tree from the same
+clock pin. On this top it moves three flops, which the top's frozen check
+lists under except:
 
-Not checked
------------
+::
 
-The held route of a round of diodes alone did not run in the build of
-441a647, because both rounds added buffers. It ran in the runs of
-4ec34cb and 3bf9651, where its held passes routed and released nets as
-intended. The stage does not know in advance how many rounds a database
-needs; six rounds of a capped route bound it at about two hours.
+   clock sink u_lookup0/bank$_DFFE_PP_/CLK: 275 um from its leaf clknet_3_0_0_clk_bx_branch_input_clock, moved to clknet_2_2__leaf_clk_bx_branch_u_sram0_port1_clock at 31 um
+   clock sink u_lookup1/bank$_DFFE_PP_/CLK: 728 um from its leaf clknet_3_6_0_clk_bx_branch_input_clock, moved to clknet_2_3__leaf_clk_bx_branch_u_sram1_port1_clock at 21 um
+   clock sink u_events/west_event_data\[224\]$_DFFE_PP_/CLK: 263 um from its leaf clknet_leaf_8_clk_bx_branch_events_clock, moved to clknet_leaf_9_clk_bx_branch_events_clock at 20 um
+
+In the build of record of bc32da6 the post-route stage then ran two
+rounds in 8 minutes, to 0 markers, 0 nets over the antenna ratio and 0
+without a wire, and sign-off's clocks check passed 16 of 16 items. With
+the frozen exception pattern of 097f12f, sign-off of the top passed
+(runs/build_bc32da6.rst). The flat skew over the 8,530 sinks came to 0.495
+ns, against 0.481 ns in the build of 1ea8538.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Clock slew at tt, worst (ns)
+     - Flat skew (ns)
+     - Top sign-off
+   * - 441a647
+     - 0.218 (u_lookup1/bank)
+     - 0.500
+     - FAIL, clocks
+   * - 1ea8538
+     - 0.187 (u_lookup1/bank)
+     - 0.481
+     - FAIL, clocks
+   * - bc32da6
+     - under 0.150
+     - 0.495
+     - PASS (from 097f12f)
+

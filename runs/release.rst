@@ -172,6 +172,25 @@ must. Not run for the release, as before: chip-level assembly, chip-level
 DRC and LVS with the block placed, timing with the chip's clock
 distribution, and a density check of the hand-off GDS with its fill.
 
+Release 1.3
+-----------
+
+Release 1.3 is not released. Its build of record is the clean-checkout
+``make signoff`` of commit bc32da6 (runs/build_bc32da6.rst). On that
+build, from a checkout of 097f12f beside the locked limits:
+
+::
+
+   signoff run signoff/matcher.toml --release --out build/signoff/matcher_release
+   SIGNOFF PASS matcher: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+   signoff run signoff/correlator.toml --release --out build/signoff/correlator_release
+   SIGNOFF PASS correlator: 32 passed; not applicable: rebuilt, faults
+
+The chamber mask ECO did not complete on the new top, so the ECO top's
+release run, ``make handoff`` and ``make abstract-pins`` did not run, and
+release 1.3 has no hand-off views.
+
 Targets of releases 1.0 to 1.2
 ==============================
 
