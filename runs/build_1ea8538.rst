@@ -1,8 +1,8 @@
-Release 1.3 build of record: commit 1ea8538
-===========================================
+Release 1.3 build: commit 1ea8538
+=================================
 
-The build of record of release 1.3 so far is one ``make signoff`` of
-commit 1ea8538 in a fresh clone beside the locked limits, at four threads
+This build, which the build of bc32da6 (runs/build_bc32da6.rst) followed
+as the build of record, is one ``make signoff`` of commit 1ea8538 in a fresh clone beside the locked limits, at four threads
 a tool, started at 07:44 UTC. Its build folder held the stages of the
 clean-checkout build of 9021857 (runs/build_9021857.rst), and every stage
 whose inputs' content had not changed was taken from there by its stamp:
