@@ -124,8 +124,9 @@ The partition budgets held in all four contexts at both corners.
 Not run or not finished
 -----------------------
 
-The chamber mask ECO (``make synth-mask gds-mask``) was still running when
-this record was written. Its held routing took released nets far round
+The chamber mask ECO (``make synth-mask gds-mask``) stopped after its
+fifth round with ``[ERROR FLW-0060] chamber mask ECO: the ECO's repairs did
+not converge in five rounds``. Its held routing took released nets far round
 the held wiring again (u_ring/u_config_bank/net1091 routed 2,827 um
 against 559 um planned), and its third round reported::
 

@@ -576,7 +576,7 @@ run read.
      - build_1ea8538.rst
    * - release 1.3 build of record, clean-checkout make signoff; matcher and top SIGNOFF PASS, flat timing and own checks on the top pass, chamber mask ECO stops
      - both
-     - top sign-off (SIGNOFF PASS, 32 checks, from 097f12f); ECO layout not settled in round 3
+     - top sign-off (SIGNOFF PASS, 32 checks, from 097f12f); ECO layout stops: repairs do not converge in five rounds
      - +1.024
      - 0
      - +0.084
