@@ -136,9 +136,13 @@ against 559 um planned), and its third round reported::
 On the top of 1ea8538 the same script stopped in its second round with
 one router marker (runs/build_1ea8538.rst). So no ECO top exists for
 release 1.3, and its sign-off, flat timing, own checks, release run and
-``make handoff`` did not run. Each stands in signoff/pending. The clock
-reports, four-state runs and IR sum of this ``make signoff`` run after
-the ECO, so the figures above come from the runs named in the table.
+``make handoff`` did not run. Each stands in signoff/pending.
+
+``make signoff`` ended at 09:37 UTC with ``signoff: 16 passed, 11
+failed``: the ECO layout, the nine ECO-top checks that it leaves without a
+layout, and the top's sign-off in the build, whose two failures the run
+from 097f12f above no longer has. The top's clock reports, IR sum and
+four-state runs passed in it.
 
 Release runs, from the checkout of 097f12f on this build (runs/release.rst)::
 
