@@ -621,8 +621,11 @@ How it is built:
   scan order check.
 * Only the nets of new cells, and the nets that lost a pin to them, lose
   their wires and are routed again, with every other net held as it is
-  (its wiring stands in as obstructions). The held detailed route is capped
-  at 10 iterations. The nets of any marker left are routed once more, held
+  (its wiring stands in as obstructions). A net whose pins all lie inside
+  its guides, such as a released net or one that only gained a diode,
+  keeps its guides and is routed on the tracks that its own wire frees.
+  The others get a global route first, while the kept nets still hold
+  their wires. The held detailed route is capped at 10 iterations. The nets of any marker left are routed once more, held
   in the same way, and one normal detailed route may clear the rest. Rounds
   of diodes, slew buffers and delay cells on the touched nets, the released
   ones among them, follow until none is needed, each routing only the nets

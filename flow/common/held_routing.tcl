@@ -129,3 +129,79 @@ proc release_nets {} {
     }
     set ::held {}
 }
+
+# Routing with the others held
+# A net whose pins all lie inside its guides keeps them, since the tracks
+# that its own wire frees carry it again. The others are routed globally
+# first, while the kept nets still hold their wires, so that no new net
+# takes their tracks. On the release 1.3 top a fresh global route took
+# unchanged nets round SRAM2, with up to 3.7 mm of guides for pins 0.2 mm
+# apart, because the held wiring leaves no track beside their old path.
+proc pins_inside_guides {net} {
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    if {![llength $boxes]} {
+        return 0
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend points $x $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach {x y} $points {
+        set inside 0
+        foreach box $boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Returns {held markers fresh kept}: the nets held, the router's markers,
+# and the nets routed globally and those that kept their guides.
+proc route_held {nets congestion_report drc_report iterations} {
+    set fresh {}
+    set kept {}
+    dict for {name net} $nets {
+        if {[pins_inside_guides $net]} {
+            dict set kept $name $net
+        } else {
+            dict set fresh $name $net
+        }
+    }
+    foreach net [dict values $fresh] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    if {[dict size $fresh]} {
+        hold_nets $fresh
+        global_route -allow_congestion -congestion_report_file $congestion_report
+        release_nets
+    }
+    foreach net [dict values $kept] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set held [hold_nets $nets]
+    file delete $drc_report
+    detailed_route -no_pin_access -droute_end_iter $iterations -output_drc $drc_report -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+    release_nets
+    return [list $held $markers [dict size $fresh] [dict size $kept]]
+}

@@ -302,18 +302,14 @@ proc route_edits {round carried} {
 }
 
 # Pin access is found before the nets are held, as the router's update of
-# access points stops on special nets. The nets are routed globally once
-# the others are held, as in the chamber mask ECO.
+# access points stops on special nets. The nets are routed as in the
+# chamber mask ECO.
 proc held_pass {nets label} {
     global reports
     pin_access
-    set held [hold_nets $nets]
-    global_route -allow_congestion -congestion_report_file $reports/5_3_eco_congestion_$label.rpt
     set ::last_drc_report $reports/5_3_eco_drc_$label.rpt
-    detailed_route -no_pin_access -output_drc $::last_drc_report -droute_end_iter $::route_iterations -verbose 1
-    set markers [drt::detailed_route_num_drvs]
-    release_nets
-    puts "ECO round $label: held pass on [dict size $nets] nets, $held held, $markers router markers"
+    lassign [route_held $nets $reports/5_3_eco_congestion_$label.rpt $::last_drc_report $::route_iterations] held markers fresh kept
+    puts "ECO round $label: held pass on [dict size $nets] nets ($fresh routed globally, $kept on their own guides), $held held, $markers router markers"
     return $markers
 }
 
