@@ -630,7 +630,9 @@ How it is built:
   of diodes, slew buffers and delay cells on the touched nets, the released
   ones among them, follow until none is needed, each routing only the nets
   that it changed, then the final views and SPEF are written as for
-  release 1.0. A slow net's buffer is a buf_8 beside its driver.
+  release 1.0. A slow net's buffer is a buf_8 beside its driver, and a
+  pin that stays over the antenna ratio with a diode already beside it
+  gets a buf_8 of its own beside it, whose gate takes the long wire.
 
 signoff/correlator_mask.toml signs the ECO off against the top's locked
 limits, with a [frozen] table against the 1.0 database and the goals above.
