@@ -29,16 +29,18 @@ top reads, are extracted with the kit's maximum RC rules at ss and its
 minimum RC rules at ff, as sign-off reads them. The flat figures of
 earlier releases came from the flow's nominal rules at both corners.
 
-The top of release 1.3 is laid out and its build of record is the
-clean-checkout ``make signoff`` of commit bc32da6 (runs/build_bc32da6.rst).
-Release 1.3 is not signed off, because the chamber mask ECO did not
-complete on the new top, so release 1.3 has no ECO top yet. The flat
-figures of the top at the corner extractions are in Power and Clocking
-below: setup +0.896 ns at ss and hold +0.105 ns at ff at the top, +1.541
-and +0.053 ns inside each partition, 0.495 ns of skew over all 8,530
-clk_bx sinks, 3.762 ns of insertion and 51.6 ps of tap spread. Sign-off of the top passes, with setup +1.024 ns
-at ss, hold +0.084 ns at ff and 84.56 mW. Release 1.3 has no hand-off
-views, and the views to take until it is signed off are release 1.2's,
+The delivered top of release 1.3 is the chamber mask ECO on the new
+routed top, and its build of record is the clean-checkout ``make
+signoff`` of commit 7f6a836 (runs/build_7f6a836.rst). Its flat figures at
+the corner extractions are in Power and Clocking below: setup +0.897 ns
+at ss and hold +0.105 ns at ff at the top, +1.541 and +0.053 ns inside
+each partition, 0.490 ns of skew over all 8,534 clk_bx sinks, 3.762 ns of
+insertion and 51.6 ps of tap spread. Sign-off of the ECO top gives setup
++1.021 ns at ss, hold +0.084 ns at ff and 84.57 mW, and passes every check
+but the ECO's own size goal (283 nets routed again against at most 200).
+Release 1.3 is therefore not released, although ``make handoff`` has
+written and read back its views (runs/handoff_manifest.txt). Until it is,
+the released views are release 1.2's (runs/handoff_manifest_1_2.txt),
 which carry both ring faults above and whose flat timing reports and
 partition views were extracted with the nominal rules. Software can avoid
 the first fault by sending no frame while ring_rst_n is asserted, and the
@@ -61,7 +63,7 @@ The figures that move come from the clock and the placement. The
 handed-off top of release 1.2 is the ECO top (correlator_mask), from the
 build of record, the clean-checkout ``make signoff`` of commit 288eefe
 (runs/build_288eefe.rst), and its views come from that build
-(runs/handoff_manifest.txt). ``make abstract-pins`` found all 1,037 pin
+(runs/handoff_manifest_1_2.txt). ``make abstract-pins`` found all 1,037 pin
 shapes of its abstract as in release 1.0. The register map is release
 1.1's (MASK at 0x0002). Skew is now measured over every clk_bx sink, the
 SRAM clock pins among them: 0.616 ns over 8,534 sinks in the flat run
@@ -229,7 +231,7 @@ over them. Inside a partition the grid is met1 rails and met4 straps at
 
 The specification's 3% limit on static IR drop is shared between the two
 levels, 2% at the top and 1% inside a partition, since their drops add.
-Sign-off of the release 1.3 top (runs/build_bc32da6.rst) counted each partition with the 9.31 mW of its own
+Sign-off of the release 1.3 ECO top (runs/build_7f6a836.rst) counted each partition with the 9.31 mW of its own
 sign-off run, and each SRAM with what its typical Liberty view and the
 specification's 4.0 mW state, so the top's power and IR figures are
 estimates. Power is at tt on the testbench's workload; the drop is static,
@@ -249,10 +251,10 @@ with the block's supply pins as ideal sources.
      - 0.008%
      - matcher sign-off
    * - ``correlator``, partitions and SRAMs included
-     - 84.61
+     - 84.57
      - 0.234%
      - 0.232%
-     - correlator sign-off
+     - correlator_mask sign-off
    * - both levels summed
      -
      - 0.242% (limit 3%)
@@ -278,15 +280,15 @@ tap arrival plus the partition's own insertion.
    * - tap arrivals at the four partition clock pins
      - 1.904 to 1.956 ns, 51.6 ps apart
      - within 100 ps
-   * - insertion delay, latest of the 8,530 sinks (register mean 3.417 ns)
+   * - insertion delay, latest of the 8,534 sinks (register mean 3.418 ns)
      - 3.762 ns
      - at most 6.0 ns
    * - skew over every sink, the SRAM clock pins included
-     - 0.495 ns (3.267 ns at u_sram3 clk0 to 3.762 ns)
+     - 0.490 ns (3.273 ns at u_sram3 clk0 to 3.762 ns)
      - at most 0.7 ns
 
-All from scripts/flat_timing.sh on the release 1.3 top in its build of
-record (runs/build_bc32da6.rst), at the corner extractions. Three flops
+All from scripts/flat_timing.sh on the release 1.3 ECO top in its build
+of record (runs/build_7f6a836.rst), at the corner extractions. Three flops
 that the tree stage hung on far leaves are clocked from near leaves
 instead (u_lookup0/bank and u_lookup1/bank from their SRAMs' port 1
 trees), as the post-route stage moves them.
@@ -306,8 +308,8 @@ late derates:
      - ff early / mean / late (ns)
    * - taking the chamber inputs
      - 1,033
-     - 1.962 / 3.224 / 3.498
-     - 0.749 / 1.214 / 1.328
+     - 1.967 / 3.228 / 3.498
+     - 0.751 / 1.216 / 1.328
    * - driving the LCT outputs
      - 128
      - 3.805 / 4.069 / 4.353
@@ -479,7 +481,8 @@ timing figure through an SRAM is an estimate. That covers the lookups
 also limits its address and mask pins to 0.04 ns of slew, which no kit cell
 meets, so its setup and hold there are extrapolated. The block holds those
 pins to the SDC's 0.75 ns instead. ``make sram-pin-slew`` on the release
-1.3 top of its build of record:
+1.3 top before the ECO (the same 6_final.odb in runs/build_bc32da6.rst
+and runs/build_7f6a836.rst):
 
 .. list-table::
    :header-rows: 1

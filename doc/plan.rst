@@ -729,5 +729,9 @@ Because the RTL of the top changes, the top is built again from
 synthesis rather than by an ECO on the routed release 1.2 top. The
 matcher's RTL and layout do not change, and its database is rebuilt byte
 for byte. The outline, pins, macro places and the H-tree trunk stay as in
-release 1.0, ECO 1 runs unchanged on the new routed top, and its start,
-leaf, fillers and chain order are found again by query.
+release 1.0, ECO 1 runs on the new routed top, and its start, leaf,
+fillers and chain order are found again by query. Its rules change in two
+places (ECO 1 above): a net whose pins lie inside its guides keeps them,
+since on the new top the configuration bank below SRAM2 and the channel
+beside it have no free track for a fresh global route, and a pin that
+stays over the antenna ratio beside a diode gets a buf_8.

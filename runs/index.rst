@@ -574,7 +574,7 @@ run read.
      - 165,112 (top, final)
      - 1ea8538
      - build_1ea8538.rst
-   * - release 1.3 build of record, clean-checkout make signoff; matcher and top SIGNOFF PASS, flat timing and own checks on the top pass, chamber mask ECO stops
+   * - release 1.3 build, clean-checkout make signoff; matcher and top SIGNOFF PASS, flat timing and own checks on the top pass, chamber mask ECO stops
      - both
      - top sign-off (SIGNOFF PASS, 32 checks, from 097f12f); ECO layout stops: repairs do not converge in five rounds
      - +1.024
@@ -586,3 +586,63 @@ run read.
      - 165,062 (top, final)
      - bc32da6
      - build_bc32da6.rst
+   * - chamber mask ECO on the bc32da6 top, held routing that keeps released nets' guides, diodes only (not committed)
+     - correlator_mask
+     - ECO round 6, stopped: 1 net over the antenna ratio after five rounds
+     - +1.057
+     - 0
+     - +0.085
+     - 21 (held global route, round 1)
+     - 0
+     -
+     -
+     - 1625a1b
+     - correlator_mask_eco_1_3.rst
+   * - chamber mask ECO, development run, a route from met2 up at a pin that already has a diode
+     - correlator_mask
+     - ECO round 4, stopped by hand: 3 router markers
+     - +1.057
+     - 0
+     - +0.085
+     -
+     - 3
+     -
+     -
+     - 1625a1b
+     - correlator_mask_eco_1_3.rst
+   * - chamber mask ECO, development run, a buf_8 at a pin that already has a diode
+     - correlator_mask
+     - ECO complete in three rounds; sign-off goals: nets_rerouted 283 against 200
+     - +1.057
+     - 0
+     - +0.085
+     -
+     - 0
+     - 75 added
+     -
+     - 5d5f011
+     - correlator_mask_eco_1_3.rst
+   * - clean-checkout make signoff of 1625a1b; matcher and top SIGNOFF PASS, ECO stopped by hand
+     - both
+     - signoff: 17 passed, 10 failed (the ECO layout and its nine checks)
+     - +1.024
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 41,066 all levels
+     - 165,062 (top, final)
+     - 1625a1b
+     - build_7f6a836.rst
+   * - release 1.3 build of record, clean-checkout make signoff; matcher and top SIGNOFF PASS, ECO top SIGNOFF OPEN on its rerouted-net goal, every own check passes
+     - both
+     - signoff: 27 passed, 0 failed; ECO top --release FAIL on nets_rerouted 283 (at most 200)
+     - +1.021
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 9,071 (ECO top, placed); 41,133 all levels
+     - 165,756 (ECO top, final)
+     - 7f6a836
+     - build_7f6a836.rst

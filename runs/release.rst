@@ -149,7 +149,7 @@ empty, as the release bars require.
 
 ``make handoff`` then wrote release 1.2's views on this build and read
 each back: the ECO top's from build/correlator_mask/6_final.odb and the
-matcher's from build/matcher. runs/handoff_manifest.txt is the manifest
+matcher's from build/matcher. runs/handoff_manifest_1_2.txt is the manifest
 (commit 288eefe, working tree matching it in every file that the stages
 read).
 
@@ -176,8 +176,9 @@ Release 1.3
 -----------
 
 Release 1.3 is not released. Its build of record is the clean-checkout
-``make signoff`` of commit bc32da6 (runs/build_bc32da6.rst). On that
-build, from a checkout of 097f12f beside the locked limits:
+``make signoff`` of commit 7f6a836 (runs/build_7f6a836.rst), which ended
+with 27 passed and 0 failed. On that build, from the same checkout beside
+the locked limits:
 
 ::
 
@@ -187,9 +188,23 @@ build, from a checkout of 097f12f beside the locked limits:
    signoff run signoff/correlator.toml --release --out build/signoff/correlator_release
    SIGNOFF PASS correlator: 32 passed; not applicable: rebuilt, faults
 
-The chamber mask ECO did not complete on the new top, so the ECO top's
-release run, ``make handoff`` and ``make abstract-pins`` did not run, and
-release 1.3 has no hand-off views.
+   signoff run signoff/correlator_mask.toml --release --out build/signoff/correlator_mask_release
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 283 (at most 200)
+   SIGNOFF FAIL correlator_mask (not signed off): 31 passed; failed: goals; not applicable: rebuilt, faults
+
+The ECO top, which is the top that is delivered, fails the release bars
+on its own size goal alone (runs/correlator_mask_eco_1_3.rst). ``make
+handoff`` wrote release 1.3's views on this build, the ECO top's from
+build/correlator_mask/6_final.odb and the matcher's from build/matcher,
+and read each back; runs/handoff_manifest.txt is the manifest (commit
+7f6a836, working tree matching it in every file that the stages read).
+``make abstract-pins`` found all 1,037 pin shapes of the top's abstract
+as in release 1.0. Release 1.2 stays the released version.
+
+The earlier build of bc32da6 (runs/build_bc32da6.rst) had the same
+matcher and top, whose release runs passed from a checkout of 097f12f;
+its ECO did not complete.
 
 Targets of releases 1.0 to 1.2
 ==============================

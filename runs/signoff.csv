@@ -1,36 +1,36 @@
 name,figure,value
 correlator,bench_latency_cycles,12
 correlator,bench_lcts_per_bx,8
-correlator,cell_area_um2,165251
+correlator,cell_area_um2,165062
 correlator,core_area_um2,3.02122e+06
 correlator,die_area_um2,3.03657e+06
 correlator,excepted_endpoints,324
 correlator,exceptions,8
-correlator,hold_slack_ns,0.035271
+correlator,hold_slack_ns,0.083922
 correlator,max_delays_ns,62.475
 correlator,period_ns,12.475
-correlator,power_mw,84.4795
-correlator,setup_slack_ns,1.05144
-correlator,synth_cells,4627
-correlator,timed_endpoints,13180
-correlator,wire_length_um,1.43794e+06
+correlator,power_mw,84.5594
+correlator,setup_slack_ns,1.02366
+correlator,synth_cells,4583
+correlator,timed_endpoints,13184
+correlator,wire_length_um,1.43736e+06
 correlator_mask,bench_latency_cycles,12
 correlator_mask,bench_lcts_per_bx,8
 correlator_mask,bench_masked_latency_cycles,12
 correlator_mask,bench_masked_lcts_per_bx,6
-correlator_mask,cell_area_um2,165940
+correlator_mask,cell_area_um2,165756
 correlator_mask,core_area_um2,3.02122e+06
 correlator_mask,die_area_um2,3.03657e+06
 correlator_mask,excepted_endpoints,324
 correlator_mask,exceptions,8
-correlator_mask,hold_slack_ns,0.035352
+correlator_mask,hold_slack_ns,0.084139
 correlator_mask,max_delays_ns,62.475
 correlator_mask,period_ns,12.475
-correlator_mask,power_mw,84.4888
-correlator_mask,setup_slack_ns,1.04299
-correlator_mask,synth_cells,4698
-correlator_mask,timed_endpoints,13196
-correlator_mask,wire_length_um,1.45284e+06
+correlator_mask,power_mw,84.5655
+correlator_mask,setup_slack_ns,1.02144
+correlator_mask,synth_cells,4655
+correlator_mask,timed_endpoints,13200
+correlator_mask,wire_length_um,1.45007e+06
 matcher,cell_area_um2,105340
 matcher,core_area_um2,205017
 matcher,die_area_um2,215096

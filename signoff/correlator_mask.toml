@@ -1,7 +1,7 @@
 include = "signoff/correlator.limits.toml"
 design = "designs/correlator_mask.json"
 
-# The chamber mask ECO on the routed top (release 1.2's), with the
+# The chamber mask ECO on the routed top (release 1.3's), with the
 # top's locked limits. The detailed checks run on a 2.4 x 1.3 mm die with
 # four partitions inside, so every tool gets three times its usual time.
 patience = 3
