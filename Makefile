@@ -29,6 +29,7 @@ help:
 	@echo "both:       flat-timing ir-sum"
 	@echo "reports:    diode-classes sram-pin-slew"
 	@echo "checks:     fourstate fourstate-netlist"
+	@echo "antennas:   antenna-levels antenna-levels-mask antenna-levels-cases (ratios across the partition pins)"
 	@echo "CI:         ci ci-flow check-floorplan-ci"
 	@echo "sign-off:   signoff"
 	@echo "hand-off:   handoff handoff-cases abstract-pins"
@@ -82,7 +83,13 @@ matcher_gds_inputs := $(matcher_build)/6_final.def
 # The views come from the routed database. CI, which stops at placement,
 # takes them from the placed one.
 matcher_abstract_db ?= $(matcher_build)/6_final.odb
-matcher_abstract_inputs := $(matcher_abstract_db) $(matcher_sdc) flow/matcher/abstract.tcl
+# matcher_antenna_facts=1 states in the abstract the pin-layer metal of each
+# output whose driver joins the pin only from above (scripts/antenna_levels.py
+# lef). It needs a routed database, so CI, which stops at placement, sets 0
+# and its abstract states none.
+matcher_antenna_facts ?= 1
+matcher_abstract_inputs := $(matcher_abstract_db) $(matcher_sdc) flow/matcher/abstract.tcl \
+	scripts/net_geometry.tcl scripts/antenna_levels.py $(matcher_build)/antenna_facts_$(matcher_antenna_facts)
 
 $(matcher_stamps)/synth: $(matcher_synth_inputs) matcher-force
 	@flow/common/stamp.sh $@ $(matcher_synth_inputs)
@@ -113,6 +120,11 @@ $(matcher_stamps)/gds: $(matcher_gds_inputs) matcher-force
 
 $(matcher_stamps)/abstract: $(matcher_abstract_inputs) matcher-force
 	@flow/common/stamp.sh $@ $(matcher_abstract_inputs)
+
+# The setting's own file, so that the stamp changes with it
+$(matcher_build)/antenna_facts_%:
+	@mkdir -p $(dir $@)
+	echo "matcher_antenna_facts=$*" > $@
 
 # Synthesis with ORFS
 # ABC maps against the slow corner, where the clock is specified. The ORFS
@@ -191,6 +203,14 @@ $(matcher_views)/matcher.lef $(matcher_views)/matcher_ss.lib $(matcher_views)/ma
 	CORNER=ss ABSTRACT_DB=$(matcher_abstract_db) $(matcher_openroad) $(matcher_logs)/7_abstract_ss.log flow/matcher/abstract.tcl
 	CORNER=ff ABSTRACT_DB=$(matcher_abstract_db) $(matcher_openroad) $(matcher_logs)/7_abstract_ff.log flow/matcher/abstract.tcl
 	CORNER=tt ABSTRACT_DB=$(matcher_abstract_db) $(matcher_openroad) $(matcher_logs)/7_abstract_tt.log flow/matcher/abstract.tcl
+ifeq ($(matcher_antenna_facts),1)
+	mv $(matcher_views)/matcher.lef $(matcher_build)/7_abstract_plain.lef
+	DB=$(matcher_abstract_db) SCOPE=ports OUT=$(matcher_build)/7_abstract_geometry.txt \
+		$(matcher_openroad) $(matcher_logs)/7_abstract_geometry.log scripts/net_geometry.tcl
+	$(PYTHON_EXE) scripts/antenna_levels.py lef --tech $(sky130hd_platform)/lef/sky130_fd_sc_hd.tlef \
+		--lef $(sky130hd_platform)/lef/sky130_fd_sc_hd_merged.lef --geometry $(matcher_build)/7_abstract_geometry.txt \
+		--abstract $(matcher_build)/7_abstract_plain.lef --out $(matcher_views)/matcher.lef
+endif
 
 # The mean clock arrival of the partition's registers, which the top's
 # trees balance to, is written beside the views from a routed database only.
@@ -375,6 +395,65 @@ ir-sum:
 		echo "ir-sum: the bad case passed"; exit 1; \
 	fi
 	@grep '^FAIL' build/signoff/ir_sum_over.log | sed "s/^/case ir_sum_over: /"
+
+# Antenna ratios across the partition pins
+# check_antennas at the top sees a partition only as its abstract, so a net
+# that crosses a partition pin is judged here with both levels' routed
+# geometry joined (scripts/antenna_levels.py). The cases run first: a
+# partition whose driver joins its met3 pin only through met4 must fail, the
+# same pin joined on met2 must pass, a top pin moved off the partition's
+# port must be refused as not judged, and the abstract writer must state
+# the metal of the first and not of the second.
+antenna_levels_work := build/antenna_levels
+antenna_levels_tech := $(sky130hd_platform)/lef/sky130_fd_sc_hd.tlef
+antenna_levels_cells := $(sky130hd_platform)/lef/sky130_fd_sc_hd_merged.lef
+antenna_levels_check = $(PYTHON_EXE) scripts/antenna_levels.py check --tech $(antenna_levels_tech) --lef $(antenna_levels_cells)
+
+.PHONY: antenna-levels-cases antenna-levels antenna-levels-mask
+antenna-levels-cases:
+	@mkdir -p $(antenna_levels_work)/cases
+	$(antenna_levels_check) tests/cases/antenna_levels_part.lef --top tests/cases/antenna_levels_top.txt \
+		--partition part=tests/cases/antenna_levels_part_joined.txt --report $(antenna_levels_work)/cases/joined.rpt
+	@for case in part_above:1 moved_pin:2; do \
+		name=$${case%:*}; want=$${case#*:}; top=tests/cases/antenna_levels_top.txt; \
+		test $$name = moved_pin && top=tests/cases/antenna_levels_moved_pin.txt; \
+		$(antenna_levels_check) tests/cases/antenna_levels_part.lef --top $$top \
+			--partition part=tests/cases/antenna_levels_part_above.txt --report $(antenna_levels_work)/cases/$$name.rpt \
+			> $(antenna_levels_work)/cases/$$name.log 2>&1; status=$$?; \
+		if [ $$status -ne $$want ]; then \
+			echo "antenna-levels-cases: the bad case $$name ended with $$status, not $$want"; cat $(antenna_levels_work)/cases/$$name.log; exit 1; \
+		fi; \
+		grep '^FAIL' $(antenna_levels_work)/cases/$$name.log | sed "s/^/case $$name: /"; \
+	done
+	@for case in part_above:1 part_joined:0; do \
+		name=$${case%:*}; want=$${case#*:}; \
+		$(PYTHON_EXE) scripts/antenna_levels.py lef --tech $(antenna_levels_tech) --lef $(antenna_levels_cells) \
+			--geometry tests/cases/antenna_levels_$$name.txt --abstract tests/cases/antenna_levels_part.lef \
+			--out $(antenna_levels_work)/cases/$$name.lef > $(antenna_levels_work)/cases/$$name.lef.log || exit 1; \
+		count=$$(grep -c 'ANTENNAPARTIALMETALSIDEAREA .* LAYER met3 ;' $(antenna_levels_work)/cases/$$name.lef); \
+		if [ "$$count" != "$$want" ]; then \
+			echo "antenna-levels-cases: the abstract of $$name states $$count pins, not $$want"; exit 1; \
+		fi; \
+		echo "case $$name abstract: $$count pins state their partition metal"; \
+	done
+
+# $(1) the record's name, $(2) the top's routed database
+define antenna_levels_run
+	@mkdir -p $(antenna_levels_work)
+	DB=$(matcher_build)/6_final.odb SCOPE=ports OUT=$(antenna_levels_work)/$(1)_matcher.txt \
+		openroad -threads $(threads) -no_init -exit -log $(antenna_levels_work)/$(1)_matcher.log scripts/net_geometry.tcl > /dev/null
+	DB=$(2) SCOPE=macro:matcher OUT=$(antenna_levels_work)/$(1).txt \
+		openroad -threads $(threads) -no_init -exit -log $(antenna_levels_work)/$(1)_top.log scripts/net_geometry.tcl > /dev/null
+	$(antenna_levels_check) $(correlator_sram_lef) $(correlator_matcher_lef) --top $(antenna_levels_work)/$(1).txt \
+		--partition matcher=$(antenna_levels_work)/$(1)_matcher.txt --report $(antenna_levels_work)/$(1).rpt \
+		> $(antenna_levels_work)/$(1).summary; status=$$?; cat $(antenna_levels_work)/$(1).summary; exit $$status
+endef
+
+antenna-levels: antenna-levels-cases $(correlator_build)/6_final.odb
+	$(call antenna_levels_run,correlator,$(correlator_build)/6_final.odb)
+
+antenna-levels-mask: antenna-levels-cases $(mask_build)/6_final.odb
+	$(call antenna_levels_run,correlator_mask,$(mask_build)/6_final.odb)
 
 # Reports on the routed top, for the route and sign-off records: antenna
 # diodes by net class, and the worst slew at the SRAM pins at ss and ff with
@@ -575,7 +654,7 @@ ci:
 
 ci-flow:
 	$(MAKE) --no-print-directory matcher_build=build/ci/matcher \
-		matcher_abstract_db=build/ci/matcher/3_place.odb place-matcher abstract-matcher
+		matcher_abstract_db=build/ci/matcher/3_place.odb matcher_antenna_facts=0 place-matcher abstract-matcher
 	BUILD_DIR=build/ci/matcher openroad -threads $(threads) -no_init -exit \
 		-log build/ci/matcher/logs/check_flow.log flow/matcher/check_flow.tcl
 

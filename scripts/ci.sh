@@ -17,6 +17,7 @@ check matcher_early signoff_check build/ci/matcher_early.out signoff/matcher.tom
 check correlator_synth make synth-correlator
 check correlator_early signoff_check build/ci/correlator_early.out signoff/correlator.toml --early build/correlator/1_synth.v -D matcher_views=build/ci/matcher/views --out build/ci/early_correlator
 check floorplan_rules make check-floorplan-ci
+check antenna_levels_cases make antenna-levels-cases
 check fourstate make fourstate
 
 summary ci

@@ -30,8 +30,8 @@ fi
 # folders, so they run side by side. The ECO starts from the routed top
 # and is built while they run; its own checks follow. The IR sums read the
 # sign-off reports, and the clock reports the flat runs' clock figures.
-top_checks="correlator_floorplan correlator_scan_shift correlator_hold_buffers correlator_tree_skew correlator_diodes correlator_clocks correlator_clocks_final correlator_signoff flat_timing"
-mask_checks="mask_floorplan mask_scan_shift mask_hold_buffers mask_diodes mask_clocks mask_signoff mask_flat_timing"
+top_checks="correlator_floorplan correlator_scan_shift correlator_hold_buffers correlator_tree_skew correlator_diodes correlator_antenna_levels correlator_clocks correlator_clocks_final correlator_signoff flat_timing"
+mask_checks="mask_floorplan mask_scan_shift mask_hold_buffers mask_diodes mask_antenna_levels mask_clocks mask_signoff mask_flat_timing"
 if [ $matcher_built -eq 0 ]; then
     for name in correlator_layout $top_checks ir_sum mask_layout $mask_checks mask_ir_sum; do
         skip $name "the matcher layout failed"
@@ -43,6 +43,7 @@ elif check correlator_layout make gds-correlator; then
     check correlator_hold_buffers make hold-buffers-correlator
     check correlator_tree_skew make tree-skew-correlator
     check correlator_diodes make diode-classes
+    check correlator_antenna_levels make antenna-levels
 
     # The ECO's clock leaf must stay inside the start's flat window, so the
     # start's flat run comes first.
@@ -55,6 +56,7 @@ elif check correlator_layout make gds-correlator; then
         check mask_floorplan make check-floorplan-mask
         check mask_hold_buffers make hold-buffers-mask
         check mask_diodes make diode-classes DB=build/correlator_mask/6_final.odb
+        check mask_antenna_levels make antenna-levels-mask
     else
         mask_built=0
     fi
