@@ -69,7 +69,8 @@ export ECO_SKEW_FILE
 mask_eco_inputs := $(correlator_build)/6_final.odb $(mask_dir)/eco.tcl flow/common/held_routing.tcl $(mask_dir)/skew_window.tcl \
 	$(mask_dir)/liberty_tables.py $(mask_dir)/plan_estimate.tcl tests/cases/eco_plan_estimate.tcl \
 	tests/cases/eco_liberty_bad.lib $(correlator_sdc) \
-	flow/correlator/extract.tcl flow/correlator/libraries.tcl $(correlator_sram_lib) $(correlator_matcher_libs) \
+	flow/correlator/extract.tcl flow/correlator/libraries.tcl flow/common/partition_antennas.tcl \
+	$(correlator_sram_lef) $(correlator_sram_lib) $(correlator_matcher_lef) $(correlator_matcher_libs) \
 	$(ECO_SKEW_FILE)
 
 $(mask_stamps)/eco: $(mask_eco_inputs) mask-force

@@ -39,33 +39,16 @@ proc diode_count {} {
     return $count
 }
 
-# Gate area by master and pin
+# Gate area by master and pin, and the partitions' pin-layer metal
 # The database keeps the pins' antenna models where Tcl cannot read them, so
 # the areas come from the LEF files that the database was built from: the
 # kit's cells and the run-time copies of the SRAM and partition views.
-set gate_areas {}
-foreach lef [list $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-        {*}[glob $build/views/*.lef]] {
-    set macro ""
-    set pin ""
-    foreach line [split [read [open $lef]] \n] {
-        if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
-            set pin ""
-        } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-        } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([\d.]+)} $line -> area]} {
-            if {![dict exists $gate_areas $macro/$pin]} {
-                dict set gate_areas $macro/$pin $area
-            }
-        }
-    }
-}
+source flow/common/partition_antennas.tcl
+read_antenna_lefs [list $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    {*}[glob $build/views/*.lef]]
 
 proc gate_area {master pin} {
-    set key $master/$pin
-    if {![dict exists $::gate_areas $key]} {
-        utl::error FLW 60 "no antenna gate area for $key"
-    }
-    return [dict get $::gate_areas $key]
+    return [lef_gate_area $master $pin]
 }
 
 # Diodes for a ratio
@@ -137,43 +120,24 @@ proc add_diodes {needs} {
 
 # Pins over the ratio
 # Returns {pin ratio required kind} for every pin and layer whose ratio,
-# raised by margin percent, reaches its required ratio. The report of
-# check_antennas -verbose holds every net, so that the global route can be
-# judged with a margin: detailed routing found 93 nets over the ratio after
-# a global route with none. A line that names a violation and does not
-# parse stops the stage.
+# raised by margin percent, reaches its required ratio, and sets
+# antenna_nets_over to the nets over the ratio without margin. The ratios
+# are check_antennas' own, with the partitions' stated pin-layer metal
+# added (flow/common/partition_antennas.tcl). Its verbose report holds
+# every net, so that the global route can be judged with a margin:
+# detailed routing found 93 nets over the ratio after a global route with
+# none.
 proc antenna_violations {file margin} {
-    set count [check_antennas -verbose -report_file $file]
+    set rows [antenna_report_rows $file]
     set scale [expr {1.0 + $margin / 100.0}]
     set found {}
-    set violating {}
-    set net ""
-    set pin ""
-    set ratio 0
-    foreach line [split [read [open $file]] \n] {
-        if {[regexp {^Net: (\S+)} $line -> net]} {
-            continue
-        }
-        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-            continue
-        }
-        if {[regexp {area ratio:\s+([\d.]+)} $line -> ratio]} {
-            continue
-        }
-        if {[regexp {Required ratio:\s+([\d.]+) \(([^)]+)\)\s*(\(VIOLATED\))?} $line -> required kind violated]} {
-            if {$violated ne ""} {
-                dict set violating $net 1
-            }
-            if {$violated ne "" || ($margin > 0 && $required > 0.0 && $ratio * $scale >= $required)} {
-                lappend found [list $pin $ratio $required $kind]
-            }
-        } elseif {[string match *VIOLATED* $line]} {
-            utl::error FLW 61 "unread line in $file: $line"
+    foreach row $rows {
+        lassign $row net pin layer kind ratio required violated
+        if {$violated || ($margin > 0 && $required > 0.0 && $ratio * $scale >= $required)} {
+            lappend found [list $pin $ratio $required $kind]
         }
     }
-    if {[dict size $violating] != $count} {
-        utl::error FLW 62 "check_antennas counted $count nets, $file names [dict size $violating]"
-    }
+    set ::antenna_nets_over [llength [violating_nets $rows]]
     return $found
 }
 

@@ -60,10 +60,12 @@ correlator_cts_inputs := $(correlator_build)/4_1_htree.odb $(correlator_sdc) flo
 	flow/correlator/libraries.tcl flow/correlator/move_off_macros.tcl flow/common/report_stage.tcl \
 	$(correlator_matcher_clock) $(correlator_sram_lib) $(correlator_matcher_libs)
 correlator_route_inputs := $(correlator_build)/4_cts.odb $(correlator_sdc) flow/correlator/route.tcl flow/correlator/antennas.tcl \
-	flow/correlator/libraries.tcl flow/common/report_stage.tcl $(correlator_sram_lib) $(correlator_matcher_libs)
+	flow/common/partition_antennas.tcl flow/correlator/libraries.tcl flow/common/report_stage.tcl \
+	$(correlator_sram_lef) $(correlator_sram_lib) $(correlator_matcher_lef) $(correlator_matcher_libs)
 correlator_eco_inputs := $(correlator_build)/5_route.odb $(correlator_sdc) flow/correlator/eco.tcl \
-	flow/common/held_routing.tcl flow/correlator/extract.tcl flow/correlator/libraries.tcl flow/common/report_stage.tcl \
-	$(correlator_sram_lib) $(correlator_matcher_libs)
+	flow/common/held_routing.tcl flow/common/partition_antennas.tcl flow/correlator/extract.tcl \
+	flow/correlator/libraries.tcl flow/common/report_stage.tcl \
+	$(correlator_sram_lef) $(correlator_sram_lib) $(correlator_matcher_lef) $(correlator_matcher_libs)
 correlator_final_inputs := $(correlator_build)/5_3_eco.odb $(correlator_sdc) flow/correlator/final.tcl \
 	flow/correlator/libraries.tcl flow/common/report_stage.tcl flow/common/final.tcl \
 	$(correlator_sram_lib) $(correlator_matcher_libs)

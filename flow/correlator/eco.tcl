@@ -429,35 +429,22 @@ proc limit_violators {slew_limit} {
 }
 
 # Antenna violations as a list of {net pin ratio required_ratio}
+# The ratios are check_antennas' own, with the partitions' stated pin-layer
+# metal added (flow/common/partition_antennas.tcl).
+source flow/common/partition_antennas.tcl
+read_antenna_lefs [list $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    {*}[glob $build/views/*.lef]]
 proc antenna_violations {round} {
     global reports
-    set file $reports/5_3_eco_antennas_$round.rpt
-    set count [check_antennas -report_file $file]
+    set rows [antenna_report_rows $reports/5_3_eco_antennas_$round.rpt]
     set found {}
-    set nets {}
-    set net ""
-    set pin ""
-    foreach line [split [read [open $file]] \n] {
-        if {[regexp {^Net: (\S+)} $line -> net]} {
-            continue
-        }
-        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-            continue
-        }
-        if {[regexp {area ratio:\s+([\d.]+)} $line -> ratio]} {
-            continue
-        }
-        if {[regexp {Required ratio:\s+([\d.]+) .*\(VIOLATED\)} $line -> required]} {
+    foreach row $rows {
+        lassign $row net pin layer kind ratio required violated
+        if {$violated} {
             lappend found [list $net $pin $ratio $required]
-            dict set nets $net 1
-        } elseif {[string match *VIOLATED* $line]} {
-            utl::error FLW 42 "unread line in $file: $line"
         }
     }
-    if {[dict size $nets] != $count} {
-        utl::error FLW 43 "check_antennas counted $count nets, $file names [dict size $nets]"
-    }
-    puts "ECO round $round: $count nets over the antenna ratio"
+    puts "ECO round $round: [llength [violating_nets $rows]] nets over the antenna ratio"
     return $found
 }
 

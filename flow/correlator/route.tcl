@@ -49,7 +49,8 @@ report_stage 5_1_grt
 
 # Antennas
 # The SRAMs' and partitions' pins carry a gate area in their run-time LEF
-# copies, so the nets into them are judged too.
+# copies, so the nets into them are judged too, and the partitions' stated
+# pin-layer metal is added to the ratios of the gates on their outputs.
 source flow/correlator/antennas.tcl
 
 # Detailed route
@@ -73,13 +74,14 @@ for {set round 1} {[llength $violations] > 0 && $round <= 2} {incr round} {
     detailed_route -output_drc $drc_report -verbose 1
     set violations [antenna_violations $reports/5_2_antennas_$round.rpt 0]
 }
-set antenna_nets [check_antennas -report_file $reports/5_2_antennas_final.rpt]
+antenna_violations $reports/5_2_antennas_final.rpt 0
+set antenna_nets $antenna_nets_over
 
 set markers [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
 set summary [open $reports/5_2_route_antennas.rpt w]
 puts $summary "[diode_count] antenna diodes"
 puts $summary "[llength $antenna_buffers] antenna buffers"
-puts $summary "$antenna_nets nets over the antenna ratio"
+puts $summary "$antenna_nets nets over the antenna ratio, partition pin-layer metal included"
 puts $summary "$markers router markers"
 close $summary
 puts [read [open $reports/5_2_route_antennas.rpt]]
