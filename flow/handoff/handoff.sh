@@ -144,7 +144,8 @@ origin() {
     local final=$source/6_final.odb
     case $file in
         $level.gds) echo "$final,$stage,density_fill (flow/handoff/fill.tcl) and def2stream.py" ;;
-        matcher.lef | matcher_??.lib) echo "build/matcher/views/$file,abstract-matcher (flow/matcher/abstract.tcl),copy" ;;
+        matcher.lef) echo "build/matcher/views/$file,abstract-matcher (flow/matcher/abstract.tcl; pin-layer antenna metal by scripts/antenna_levels.py lef),copy" ;;
+        matcher_??.lib) echo "build/matcher/views/$file,abstract-matcher (flow/matcher/abstract.tcl),copy" ;;
         correlator.lef) echo "$final,$stage,write_abstract_lef (flow/handoff/views.tcl)" ;;
         correlator_ss.lib) echo "$final with correlator_max.spef,$stage,write_timing_model (flow/handoff/views.tcl)" ;;
         correlator_tt.lib) echo "$final with correlator_nom.spef,$stage,write_timing_model (flow/handoff/views.tcl)" ;;
