@@ -37,6 +37,12 @@ if [ $matcher_built -eq 0 ]; then
         skip $name "the matcher layout failed"
     done
 elif check correlator_layout make gds-correlator; then
+    # The top's sign-off takes the matcher from the matcher's own sign-off
+    # report (levels, lvs and the partitions' power), so it starts once that
+    # run has ended. Started beside it, while the matcher's run had emptied
+    # its folder, it found no run of the matcher's own and counted no
+    # partition power.
+    collect matcher_signoff
     check_later correlator_signoff signoff_check $log_dir/correlator_signoff.out signoff/correlator.toml --out build/signoff/correlator
     check_later correlator_scan_shift make scan-shift-correlator
     check correlator_floorplan make check-floorplan-correlator
@@ -60,7 +66,7 @@ elif check correlator_layout make gds-correlator; then
     else
         mask_built=0
     fi
-    collect $partition_checks correlator_signoff correlator_scan_shift
+    collect matcher_floorplan matcher_scan_shift matcher_hold_buffers correlator_signoff correlator_scan_shift
     check correlator_clocks make clock-report-correlator
     check correlator_clocks_final make clock-report-correlator-final
     check ir_sum make ir-sum
