@@ -29,17 +29,32 @@ top reads, are extracted with the kit's maximum RC rules at ss and its
 minimum RC rules at ff, as sign-off reads them. The flat figures of
 earlier releases came from the flow's nominal rules at both corners.
 
+The matcher's abstract (build/handoff/matcher/matcher.lef) states
+ANTENNAPARTIALMETALSIDEAREA on 17 outputs, from 17.74 to 174.48 um2, all
+on met3: in those outputs the driver reaches the met3 pin only through
+met4, so while met3 is etched the partition's met3 on the pin is joined to
+the parent's gates on the net and to no diffusion (runs/antenna_levels.rst).
+A parent that places the matcher must add that metal to the met3 ratio of
+its gates on those nets. check_antennas in OpenROAD 26Q2 does not read
+the statement, so our flow adds it itself (flow/common/partition_antennas.tcl)
+and ``make antenna-levels`` judges the joined geometry of both levels.
+The abstract states no diffusion on its outputs, since check_antennas
+counts a stated ANTENNADIFFAREA on every layer, and no gate area on its
+inputs; our top's run-time copy gives each input 0.06 um2.
+
 The delivered top of release 1.3 is the chamber mask ECO on the new
-routed top, and its build of record is the clean-checkout ``make
-signoff`` of commit 7f6a836 (runs/build_7f6a836.rst). Its flat figures at
-the corner extractions are in Power and Clocking below: setup +0.897 ns
-at ss and hold +0.105 ns at ff at the top, +1.541 and +0.053 ns inside
-each partition, 0.490 ns of skew over all 8,534 clk_bx sinks, 3.762 ns of
-insertion and 51.6 ps of tap spread. Sign-off of the ECO top gives setup
-+1.021 ns at ss, hold +0.084 ns at ff and 84.57 mW, and passes every check
-but the ECO's own size goal (283 nets routed again against at most 200).
-Release 1.3 is therefore not released, although ``make handoff`` has
-written and read back its views (runs/handoff_manifest.txt). Until it is,
+routed top, and its build of record is now the fresh-clone ``make
+signoff`` of commit e368114 (runs/build_e368114.rst), which carries the
+antenna mend above. Its flat figures at the corner extractions are in
+Power and Clocking below: setup +0.897 ns at ss and hold +0.102 ns at ff
+at the top, +1.541 and +0.053 ns inside each partition, 0.507 ns of skew
+over all 8,534 clk_bx sinks, 3.774 ns of insertion and 43.5 ps of tap
+spread. Sign-off of the ECO top gives setup +1.033 ns at ss, hold +0.057
+ns at ff and 84.56 mW, and passes every check but the ECO's own size goal
+(234 nets routed again against at most 200). Release 1.3 is therefore not
+released. ``make handoff`` was not run on that build; on the build of
+7f6a836 it wrote and read back the views (runs/handoff_manifest.txt),
+whose matcher abstract had no antenna statement. Until it is,
 the released views are release 1.2's (runs/handoff_manifest_1_2.txt),
 which carry both ring faults above and whose flat timing reports and
 partition views were extracted with the nominal rules. Software can avoid
@@ -231,7 +246,7 @@ over them. Inside a partition the grid is met1 rails and met4 straps at
 
 The specification's 3% limit on static IR drop is shared between the two
 levels, 2% at the top and 1% inside a partition, since their drops add.
-Sign-off of the release 1.3 ECO top (runs/build_7f6a836.rst) counted each partition with the 9.31 mW of its own
+Sign-off of the release 1.3 ECO top (runs/build_e368114.rst) counted each partition with the 9.31 mW of its own
 sign-off run, and each SRAM with what its typical Liberty view and the
 specification's 4.0 mW state, so the top's power and IR figures are
 estimates. Power is at tt on the testbench's workload; the drop is static,
@@ -251,7 +266,7 @@ with the block's supply pins as ideal sources.
      - 0.008%
      - matcher sign-off
    * - ``correlator``, partitions and SRAMs included
-     - 84.57
+     - 84.56
      - 0.234%
      - 0.232%
      - correlator_mask sign-off
@@ -278,17 +293,17 @@ tap arrival plus the partition's own insertion.
      - ss
      - Specification
    * - tap arrivals at the four partition clock pins
-     - 1.904 to 1.956 ns, 51.6 ps apart
+     - 1.924 to 1.967 ns, 43.5 ps apart
      - within 100 ps
-   * - insertion delay, latest of the 8,534 sinks (register mean 3.418 ns)
-     - 3.762 ns
+   * - insertion delay, latest of the 8,534 sinks (register mean 3.429 ns)
+     - 3.774 ns
      - at most 6.0 ns
    * - skew over every sink, the SRAM clock pins included
-     - 0.490 ns (3.273 ns at u_sram3 clk0 to 3.762 ns)
+     - 0.507 ns (3.267 ns at u_sram3 clk0 to 3.774 ns)
      - at most 0.7 ns
 
-All from scripts/flat_timing.sh on the release 1.3 ECO top in its build
-of record (runs/build_7f6a836.rst), at the corner extractions. Three flops
+All from scripts/flat_timing.sh on the release 1.3 ECO top in the build
+of record of e368114 (runs/build_e368114.rst), at the corner extractions. Three flops
 that the tree stage hung on far leaves are clocked from near leaves
 instead (u_lookup0/bank and u_lookup1/bank from their SRAMs' port 1
 trees), as the post-route stage moves them.

@@ -646,3 +646,27 @@ run read.
      - 165,756 (ECO top, final)
      - 7f6a836
      - build_7f6a836.rst
+   * - top route and post-route stages with the partitions' stated pin-layer metal in the antenna repair; make antenna-levels passes (fails 5 pieces on the 6fc568c top)
+     - correlator
+     - GDS; 0 nets over the antenna ratio, 360 + 7 diodes
+     - +1.080
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 9,007 (top, placed)
+     - 165,017 (top, final)
+     - 86a6a33
+     - antenna_levels.rst
+   * - build of record of e368114, fresh-clone make signoff; matcher and top SIGNOFF PASS, ECO top SIGNOFF OPEN on its rerouted-net goal, every own check passes, the antenna ratios across the partition pins among them
+     - both
+     - signoff: 29 passed, 0 failed; nets_rerouted 234 (at most 200)
+     - +1.033
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 9,082 (ECO top, placed); 41,133 all levels
+     - 165,671 (ECO top, final)
+     - e368114
+     - build_e368114.rst
