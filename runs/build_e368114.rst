@@ -130,3 +130,11 @@ both levels on the ECO top: 0.2420% on VPWR and 0.2406% on VGND
 
 Not run on this build: the ``--release`` runs, ``make handoff`` and
 ``make abstract-pins``.
+
+A second ``make signoff`` of e368114, in a fresh clone with an empty
+build folder at four threads a tool, started at 17:34 UTC. By 19:50 it
+had written the matcher's 6_final.odb (e473684c3e3161ab) and views equal
+to those above, and the top's 4_cts.odb (a1290d97b296d662) and
+5_route.odb (7674b3afd4793c61) byte for byte as in the development
+folder that this build took them from. It was stopped in the top's
+post-route stage, so its ECO, GDS and checks did not run.
